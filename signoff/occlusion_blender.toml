@@ -1,0 +1,40 @@
+# Occlusion blender sign-off configuration
+
+include = "signoff/occlusion_blender.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["clk", "csr_clk"]]
+
+[files]
+synth = "build/synth/occlusion_blender.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs with a write that replaces the word
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
