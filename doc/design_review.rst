@@ -1,0 +1,142 @@
+=============
+Design Review
+=============
+
+The plan of the occlusion blender was reviewed against its requirements
+before design work began, by engineers who had no part in writing it. They
+worked concrete cases through the plan and recomputed its budgets, and
+each fault below comes with the case that shows it. The eight faults R1 to
+R8 were all accepted and the plan was changed. A second review of the
+changed plan found the four faults S1 to S4, which were fixed in *Occlusion
+Blender Specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With both ``tready`` high, the camera sends a beat in a cycle
+       without a rendered beat. The camera beat transfers and is lost if
+       only pairs are taken, or a shared registered ``tready`` falls for
+       both inputs and the rendered beat can never enter. A combinational
+       join would leave 48 ps between the two port budgets.
+     - high
+     - Each input has its own two-entry skid buffer and registered
+       ``tready``. A pair is taken when both heads hold a beat and the
+       output FIFO has credit.
+     - bench run bubbles (independent bubbles and a long rendered gap)
+   * - R2
+     - With clamping and two flush rows, the bottom centre rows of a stripe
+       leave 274 and 530 cycles after their last pixel entered, against a
+       limit of 24.
+     - high
+     - Upstream supplies a two-row apron above and below each stripe.
+       The block never clamps, has no flush rows, and counts the apron in
+       ``rows``.
+     - bench run workload (``latency_cycles`` over every window, last rows
+       included) and the latency check of every run
+   * - R3
+     - With reads issued in one cycle and the write in the next, the last
+       write of a row and the first read of the same macro for the next row
+       fall on one edge.
+     - high
+     - One stage issues a beat's write and its four reads at one address
+       on one edge, after the confidence is registered.
+     - the line-buffer assertion in the line-buffer controller, across row
+       boundaries in bench runs bubbles and gaps
+   * - R4
+     - A stripe of 24 beats a row follows a full stripe back to back. The
+       full stripe's last output leaves about 17 cycles after the narrow
+       stripe's first beat entered, so the settings copy never reloads and
+       the narrow stripe runs with 256 beats a row. A stripe of apron only
+       never reaches a last output beat and stays busy.
+     - high
+     - After a stripe's last input beat both ``tready`` stay low until the
+       pipeline and output FIFO are empty. The stripe then ends and the
+       settings reload.
+     - bench run stripes
+   * - R5
+     - All 25 taps are black across a depth edge (ten at 400 mm, fifteen at
+       2,000 mm, rendered at 1,000 mm). Both classes are present and both
+       means equal the centre, so alpha divides 0 by 0.
+     - medium
+     - A pixel is a boundary pixel only when both classes are present and
+       ``d_fg + d_bg > 0``. Every other pixel keeps the mask.
+     - bench run flat_edge
+   * - R6
+     - A framing error raises a one-cycle pulse from 1,418 to 2,127 ps,
+       and the ``csr_clk`` register samples at 1,418 and 2,836 ps and
+       misses it. The outcome of an error meeting its clear was undefined.
+     - medium
+     - Sticky flags are held in the ``clk`` domain and read as levels. A
+       clear request lasts a whole ``csr_clk`` cycle, and a new error in
+       the cycle of its clear wins.
+     - bench run errors
+   * - R7
+     - By estimate at SS with LVT cells, the compare stage with the macro
+       write takes 810 to 850 ps, three quotient bits about 980 ps and a
+       25-input tree about 920 ps, against 709 ps. One-stage 8x8 products
+       need more SLVT cells than the 32% limit.
+     - high
+     - The confidence is registered before the buffer access, a divider
+       produces two quotient bits a stage, products and trees take two
+       stages and the blend three. The pipeline is 21 cycles with 3 in
+       reserve.
+     - placed timing at SS with scan flip-flops, clock gates, OCV and
+       uncertainty, and the SLVT share (runs record)
+   * - R8
+     - Stages 8 to 10 share one clock gate enabled by the valid of stage 7.
+       After a bubble a pixel waits in stage 8 for the next beat, so a gap
+       adds its length to the latency and the last windows of a stripe
+       never leave. An enable taken from ``rnd_tvalid`` reaches a gate near
+       the root about 55 ps late.
+     - high
+     - One gate for each stage and lane, enabled by the registered valid of
+       the stage before. The valid bits, skid buffers and input register
+       are on the free clock.
+     - bench run gaps (bubbles of 1 to 30 cycles, also at stripe ends) and
+       the idle power of bench run workload
+   * - S1
+     - A core reset in mid-stripe leaves the block misaligned to the
+       stripes, because the rest of the interrupted stripe is taken as the
+       start of a new one.
+     - high
+     - While no stripe is in progress, each input discards beats without
+       ``tuser`` on its own, and a stripe starts when both heads carry
+       ``tuser``.
+     - bench runs core_reset and framing
+   * - S2
+     - The skew between the ``clk`` and ``csr_clk`` pins had neither a
+       limit nor a margin, although every register value crosses into the
+       core in one 709 ps path.
+     - medium
+     - The skew is at most 20 ps in either direction at integration, and
+       it is added to the setup and hold uncertainty of every path between
+       the two clocks.
+     - the func constraints and sign-off timing
+   * - S3
+     - A clear request two core cycles long erased an error that arrived in
+       its first cycle.
+     - medium
+     - The clear acts only in the first core cycle of each request, found
+       as a rising edge in the ``clk`` domain, and a new error in that
+       cycle wins. The request returns low between clears.
+     - bench run errors
+   * - S4
+     - The rounding of the class means was undefined. Foreground red values
+       of 10 and 11, a centre of 11 and a background of 12 (other channels
+       equal) give alpha 128 with floor means and 255 with rounded means.
+     - medium
+     - Each mean is ``floor(sum / count)``, and the reciprocal constants
+       reproduce it for every count from 1 to 25 and every sum.
+     - the model's self-test and the lane's exhaustive reciprocal check
+
+Three smaller points were taken into the plan with the findings. The cell
+area estimate rose from 0.12 to about 0.14 um2 an instance, the skew
+target for registers on port paths was set at 30 ps, and the reset timing
+is stated for the domain's internal reset.
