@@ -7,8 +7,8 @@ related_clocks = [["clk", "csr_clk"]]
 
 [files]
 synth = "build/synth/occlusion_blender.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/flow/results/asap7/occlusion_blender/base/6_final.def"
+gds = "build/flow/results/asap7/occlusion_blender/base/6_final.gds"
 
 [[mode]]
 name = "func"

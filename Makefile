@@ -1,0 +1,66 @@
+# Occlusion blender build
+
+include tools/tools.mk
+
+LANES ?= 2
+SYNTH_DIR ?= build/synth
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
+
+FLOW_DIR = build/flow
+FLOW_RESULTS = $(FLOW_DIR)/results/asap7/occlusion_blender/base
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_DIR) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth outline floorplan place cts route gds check-floorplan clean-flow
+
+# Synthesis
+synth: $(SYNTH_DIR)/occlusion_blender.v
+
+$(SYNTH_DIR)/occlusion_blender.v: $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(LANES) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@awk '/_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } END { printf "synth: %d cells, %.1f%% SLVT\n", cells, 100 * slvt / cells }' $(SYNTH_DIR)/cells.rpt
+
+# Outline and macro slots, regenerated only on purpose because the outline is frozen with the RTL
+outline: $(SYNTH_DIR)/occlusion_blender.v
+	python3 flow/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --outline flow/outline.mk --macros flow/macros.tcl
+
+# Layout stages, all made again when the netlist or any setting changes
+FLOW_SETTINGS = $(wildcard flow/*.mk flow/*.tcl constraints/*.sdc) tools/tools.mk
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/occlusion_blender.v $(FLOW_SETTINGS)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[1-6]_*
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: constraints/func.sdc
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) floorplan
+	DB_FILE=$(FLOW_RESULTS)/2_floorplan.odb DEF_FILE=$(FLOW_RESULTS)/2_floorplan.def $(PNR) flow/write_def.tcl
+
+place: floorplan
+	$(FLOW) place
+	DB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$(FLOW_RESULTS)/3_place.def $(PNR) flow/write_def.tcl
+	$(MAKE) --no-print-directory check-floorplan
+
+cts: place
+	$(FLOW) cts
+
+route: cts
+	$(FLOW) route
+
+gds: route
+	$(FLOW) finish
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_RESULTS)/6_final.def
+
+PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOW_RESULTS)/2_floorplan.def \
+		--placed $(PLACED_DEF)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
