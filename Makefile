@@ -64,3 +64,37 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+
+# Model, cases and bench
+.PHONY: model-check cases-check arith-check bench picture flow-check early ci
+
+model-check:
+	python3 model/test_model.py
+
+cases-check:
+	python3 model/make_cases.py
+	git diff --exit-code --stat tests/cases && echo "cases-check: the generated cases match the committed ones"
+
+arith-check:
+	python3 tests/lane_arithmetic.py
+
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+bench:
+	signoff run signoff/occlusion_blender.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# Layout picture of the routed block
+picture: build/pictures/layout.png
+
+build/pictures/layout.png: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.py
+	mkdir -p build/pictures
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd out=$@
+
+# Flow gate: slack, router violations and overflow of the last stage
+flow-check:
+	python3 scripts/check_flow.py --logs $(FLOW_DIR)/logs/asap7/occlusion_blender/base --stage finish
+
+# Constraints and taps on the placed design
+early:
+	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
+
+ci: model-check cases-check arith-check bench gds check-floorplan flow-check early

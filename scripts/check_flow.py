@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Flow gate"""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+STAGES = [
+    ("place", "3_5_place_dp.json", "detailedplace"),
+    ("cts", "4_1_cts.json", "cts"),
+    ("global route", "5_1_grt.json", "globalroute"),
+    ("finish", "6_report.json", "finish"),
+]
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--logs", required=True, help="the flow's log folder")
+    parser.add_argument("--stage", required=True, choices=[name for name, _, _ in STAGES],
+                        help="the last stage that this run must reach")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    logs = Path(args.logs)
+    listed = pending_keys(Path(args.pending))
+    failures = []
+
+    # Find the metrics of the last stage
+    names = [name for name, _, _ in STAGES]
+    stage, file_name, prefix = STAGES[names.index(args.stage)]
+    metrics_file = logs / file_name
+    if not metrics_file.exists():
+        print(f"check_flow: FAIL {metrics_file} is missing, so the flow did not reach {stage}")
+        return 1
+    metrics = json.loads(metrics_file.read_text())
+
+    # Hold setup and hold slack to zero unless listed
+    for kind in ("setup", "hold"):
+        key = f"{prefix}__timing__{kind}__ws"
+        if key not in metrics:
+            failures.append(f"{key} is missing from {metrics_file.name}")
+            continue
+        slack = float(metrics[key])
+        row = f"flow_{kind}_slack"
+        verdict = "ok" if slack >= 0 else ("listed" if row in listed else "FAIL")
+        print(f"check_flow: {stage} {kind} worst slack {slack:.2f} ps: {verdict}")
+        if verdict == "FAIL":
+            failures.append(f"{stage} {kind} slack {slack:.2f} ps is negative and {row} is not pending")
+
+    # Hold the router to no violation
+    if args.stage in ("finish",):
+        route = logs / "5_2_route.json"
+        if not route.exists():
+            failures.append("5_2_route.json is missing")
+        else:
+            errors = json.loads(route.read_text()).get("detailedroute__route__drc_errors")
+            if errors is None:
+                failures.append("the router's violation count is missing from 5_2_route.json")
+            else:
+                verdict = "ok" if errors == 0 else ("listed" if "flow_router_drc" in listed else "FAIL")
+                print(f"check_flow: router violations {errors}: {verdict}")
+                if verdict == "FAIL":
+                    failures.append(f"{errors} router violations and flow_router_drc is not pending")
+
+    # Hold global routing to no overflow
+    if args.stage in ("global route", "finish"):
+        log = logs / "5_1_grt.log"
+        if not log.exists():
+            failures.append("5_1_grt.log is missing")
+        else:
+            text = log.read_text(errors="replace")
+            totals = [line for line in text.splitlines() if line.strip().startswith("Total")]
+            if not totals:
+                failures.append("no overflow table in 5_1_grt.log")
+            else:
+                overflow = int(totals[-1].split()[-1])
+                print(f"check_flow: global route overflow {overflow}: {'ok' if overflow == 0 else 'FAIL'}")
+                if overflow:
+                    failures.append(f"global route overflow {overflow}")
+
+    for failure in failures:
+        print(f"check_flow: FAIL {failure}")
+    print("check_flow: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

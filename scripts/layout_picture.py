@@ -1,0 +1,117 @@
+# Layout picture from a DEF, cells coloured by unit
+#
+# Run with: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd out=FILE.png [-rd width=800]
+
+import re
+
+import pya
+
+UNITS = [
+    ("lane 0", r"^g_lane\\?\[0\\?\]", 0x1f77b4),
+    ("lane 1", r"^g_lane\\?\[1\\?\]", 0x2ca02c),
+    ("line and rendered buffers", r"^u_(linebuf|rndbuf)", 0x9467bd),
+    ("register file", r"^u_csr", 0xd62728),
+    ("output FIFO", r"^u_output_fifo", 0xff7f0e),
+    ("stream input and settings", r"^u_(cam_skid|rnd_skid|compare_stage|settings_copy|column_feed|stripe_control)", 0x17becf),
+    ("clock tree", r"^clkbuf|^clkload|^clknet|^clk_", 0xbcbd22),
+    ("other logic", r".", 0x7f7f7f),
+]
+SKIP = re.compile(r"^(TAPCELL|FILLER|PHY_|fill|decap)", re.IGNORECASE)
+kit = "/opt/orfs/flow/platforms/asap7/lef/"
+lefs = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef",
+        "fakeram7_256x32.lef"]
+
+# Read cell sizes from the LEF views
+sizes = {}
+for lef in lefs:
+    name = None
+    for line in open(kit + lef):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            name = words[1]
+        elif len(words) >= 4 and words[0] == "SIZE" and name:
+            sizes[name] = (float(words[1]), float(words[3]))
+
+# Read the outline and the placed components
+def_file = globals().get("def")
+out_file = globals().get("out")
+width = int(globals().get("width", "800"))
+if not def_file or not out_file:
+    raise SystemExit("layout_picture: give -rd def=FILE -rd out=FILE.png")
+
+units_per_um = 1000.0
+die = None
+components = []
+in_components = False
+for line in open(def_file):
+    if line.startswith("UNITS DISTANCE MICRONS"):
+        units_per_um = float(line.split()[3])
+    elif line.startswith("DIEAREA"):
+        numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+        die = (numbers[0] / units_per_um, numbers[1] / units_per_um, numbers[2] / units_per_um,
+               numbers[3] / units_per_um)
+    elif line.startswith("COMPONENTS"):
+        in_components = True
+    elif line.startswith("END COMPONENTS"):
+        break
+    elif in_components and line.lstrip().startswith("-"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                         line)
+        if match:
+            components.append((match.group(1), match.group(2), float(match.group(3)) / units_per_um,
+                               float(match.group(4)) / units_per_um, match.group(5)))
+if die is None or not components:
+    raise SystemExit(f"layout_picture: no outline or no placed component in {def_file}")
+
+# Draw each cell as a box on the layer of its unit
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
+layers = [layout.layer(index + 1, 0) for index in range(len(UNITS))]
+macro_layer = layout.layer(100, 0)
+outline_layer = layout.layer(101, 0)
+counts = [0] * len(UNITS)
+for name, master, x, y, orient in components:
+    if SKIP.match(master) or master not in sizes:
+        continue
+    width_um, height_um = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width_um, height_um = height_um, width_um
+    box = pya.DBox(x, y, x + width_um, y + height_um)
+    if master.startswith("fakeram"):
+        top.shapes(macro_layer).insert(box)
+        continue
+    for index, (_, pattern, _) in enumerate(UNITS):
+        if re.search(pattern, name):
+            top.shapes(layers[index]).insert(box)
+            counts[index] += 1
+            break
+top.shapes(outline_layer).insert(pya.DBox(*die))
+
+# Render with one colour a unit
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.set_config("background-color", "#ffffff")
+view.clear_layers()
+for index, (label, _, colour) in enumerate(UNITS):
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{index + 1}/0"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    properties.name = label
+    view.insert_layer(view.end_layers(), properties)
+for source, colour, pattern in (("100/0", 0x303030, 5), ("101/0", 0x000000, 1)):
+    properties = pya.LayerPropertiesNode()
+    properties.source = source
+    properties.fill_color = colour
+    properties.frame_color = 0x000000
+    properties.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_box(pya.DBox(*die).enlarged(2, 2))
+view.save_image(out_file, width, int(width * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))
+
+for (label, _, _), count in zip(UNITS, counts):
+    print(f"layout_picture: {label}: {count} cells")
+print(f"layout_picture: wrote {out_file}")
