@@ -124,7 +124,7 @@ module output_fifo #(
       out_tag <= 2'b00;
     end else if (load) begin
       out_valid_q <= has_stored || in_valid;
-      out_tag <= fill[49:48];
+      out_tag <= (has_stored || in_valid) ? fill[49:48] : 2'b00;
     end
   end
 
