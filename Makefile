@@ -1,6 +1,8 @@
 # Occlusion blender build
 
 include tools/tools.mk
+include tools/xcheck.mk
+include tools/equiv.mk
 
 LANES ?= 2
 SYNTH_DIR ?= build/synth
@@ -97,4 +99,12 @@ flow-check:
 early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: model-check cases-check arith-check bench gds check-floorplan flow-check early
+ci: model-check cases-check arith-check bench gds check-floorplan flow-check equiv early
+
+# Own checks on the routed design
+.PHONY: check-static
+check-static:
+	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_instances.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/6_final.def
+	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
+		--sdc constraints/func.sdc --work build/checks/static/clock
