@@ -1,0 +1,19 @@
+// Clock gate cell model
+
+module ICGx2_ASAP7_75t_L (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latched;
+
+  // Hold the enable while the clock is high
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,25 @@
+// SRAM model, 256 words of 32 bits
+
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [31:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  // Replace the word on a write, return the old word on every access
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
