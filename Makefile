@@ -108,3 +108,13 @@ check-static:
 	python3 scripts/check_instances.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/6_final.def
 	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
 		--sdc constraints/func.sdc --work build/checks/static/clock
+
+# Scan shift through every chain, and the idle-power ratio, on the routed netlist
+CHECKS_DIR = build/checks
+.PHONY: scan-check power-check
+scan-check:
+	python3 scripts/scan_shift.py --simulator '$(NETSIM)' --netlist $(FLOW_RESULTS)/6_final.v \
+		--chains $(FLOW_RESULTS)/scan_chains.txt --build $(CHECKS_DIR)/scan
+power-check:
+	python3 scripts/idle_power.py --simulator '$(NETSIM)' --netlist $(FLOW_RESULTS)/6_final.v \
+		--sdc $(FLOW_RESULTS)/6_final.sdc --spef $(FLOW_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
