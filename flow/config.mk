@@ -55,3 +55,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
+
+# Global routing
+export FASTROUTE_TCL = flow/fastroute.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

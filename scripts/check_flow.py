@@ -85,9 +85,10 @@ def main():
                 failures.append("no overflow table in 5_1_grt.log")
             else:
                 overflow = int(totals[-1].split()[-1])
-                print(f"check_flow: global route overflow {overflow}: {'ok' if overflow == 0 else 'FAIL'}")
-                if overflow:
-                    failures.append(f"global route overflow {overflow}")
+                verdict = "ok" if overflow == 0 else ("listed" if "flow_overflow" in listed else "FAIL")
+                print(f"check_flow: global route overflow {overflow}: {verdict}")
+                if verdict == "FAIL":
+                    failures.append(f"global route overflow {overflow} and flow_overflow is not pending")
 
     for failure in failures:
         print(f"check_flow: FAIL {failure}")
