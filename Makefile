@@ -118,3 +118,9 @@ scan-check:
 power-check:
 	python3 scripts/idle_power.py --simulator '$(NETSIM)' --netlist $(FLOW_RESULTS)/6_final.v \
 		--sdc $(FLOW_RESULTS)/6_final.sdc --spef $(FLOW_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
+
+# Whole sign-off from a clean checkout: the block to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/occlusion_blender.toml --out build/signoff/occlusion_blender
+	$(MAKE) --no-print-directory check-floorplan flow-check equiv check-static scan-check power-check xcheck arith-check
