@@ -359,7 +359,111 @@ def flat_edge_case():
             scene.camera[row][column] = (red, 0, 0, 400 if near else 2000)
             scene.rendered[row][column] = (0, 0, 0, 0, 1000)
     case.add_stripe(settings, scene)
+
+    # Alpha just below a rounding step in odd columns, with camera depths of one bit each
+    settings = Settings(enable=1, row_beats=24, rows=10, bias=0, conf_shift=0, range_shift=2,
+                        fg_threshold=10, bg_threshold=5, spatial=gaussian_spatial(1.5),
+                        range_weight=falling_range(8.0))
+    case.add_stripe(settings, rounding_step_scene(rng, settings))
     return case
+
+
+# Alpha rounding steps
+
+STEP_MARGIN = 16
+
+
+def below_rounding_step(fg_distance, bg_distance):
+    """True when 510*d_bg/(d_fg+d_bg) falls short of an odd integer by at most STEP_MARGIN/(d_fg+d_bg).
+
+    Alpha is half that quotient rounded up, so an error of STEP_MARGIN or less in the divider's
+    remainder moves alpha by one.
+    """
+    total = fg_distance + bg_distance
+    if fg_distance == 0 or bg_distance == 0:
+        return False
+    quotient, remainder = divmod(510 * bg_distance, total)
+    return quotient % 2 == 0 and remainder + STEP_MARGIN >= total
+
+
+def class_means(taps, settings):
+    foreground = [tap for tap in taps if tap.valid and tap.conf >= settings.fg_threshold]
+    background = [tap for tap in taps if tap.valid and tap.conf <= settings.bg_threshold]
+    if not foreground or not background:
+        return None
+    return tuple(tuple(model.class_mean(sum(channel), len(members)) for channel in zip(*((t.r, t.g, t.b) for t in members)))
+                 for members in (foreground, background))
+
+
+def rounding_step_scene(rng, settings):
+    """Windows centred in odd columns whose alpha lies just below a rounding step.
+
+    Odd columns take confidences between the thresholds, so they belong to neither class and the
+    centre colour of an odd window moves its class distances without moving any class mean. Each
+    camera depth is a single bit, every bit on both pixels of a beat.
+    """
+    width = 2 * settings.row_beats
+    height = settings.rows
+    scene = Scene(rng, settings, width, height)
+    gap = range(settings.bg_threshold + 1, settings.fg_threshold)
+    classes = list(range(settings.bg_threshold + 1)) + list(range(settings.fg_threshold, 16))
+
+    # Give even columns class members from bands of colour: random, grey, dark and light
+    bands = [(0, 255), (120, 136), (0, 12), (243, 255)]
+    conf = [[0] * width for _ in range(height)]
+    colour = [[(0, 0, 0)] * width for _ in range(height)]
+    for row in range(height):
+        for column in range(width):
+            low, high = bands[column // 8 % len(bands)]
+            colour[row][column] = tuple(rng.randint(low, high) for _ in range(3))
+            conf[row][column] = rng.choice(gap) if column % 2 else rng.choice(classes)
+
+    # Choose odd centre colours that put alpha just below a step, spreading the distance sums
+    used = {}
+    for row in range(2, height - 2):
+        for column in range(5, width - 4, 2):
+            window = [model.Tap(*colour[row + dy][column + dx], conf[row + dy][column + dx], True)
+                      for dy in range(-2, 3) for dx in range(-2, 3)]
+            means = class_means(window, settings)
+            if means is None:
+                continue
+            best = None
+            for _ in range(4000):
+                pick = rng.randrange(3)
+                if pick == 0:
+                    centre = tuple(rng.randint(0, 255) for _ in range(3))
+                elif pick == 1:
+                    centre = tuple(clip(c + rng.randint(-12, 12)) for c in means[rng.randrange(2)])
+                else:
+                    centre = tuple(clip(rng.choice([0, 255]) + rng.randint(-40, 40)) for _ in range(3))
+                fg_distance = model.colour_sad(centre, means[0])
+                bg_distance = model.colour_sad(centre, means[1])
+                if not below_rounding_step(fg_distance, bg_distance):
+                    continue
+                alpha = model.boundary_alpha(fg_distance, bg_distance)
+                if all(model.blend_channel(alpha, c, 0, 255) == model.blend_channel(alpha + 1, c, 0, 255) for c in centre):
+                    continue
+                bucket = (fg_distance + bg_distance) // 64
+                if best is None or used.get(bucket, 0) < used.get(best[0], 0):
+                    best = (bucket, centre)
+                    if used.get(bucket, 0) == 0:
+                        break
+            if best is not None:
+                used[best[0]] = used.get(best[0], 0) + 1
+                colour[row][column] = best[1]
+
+    # Place one depth bit a pixel, and an opaque black layer over the odd columns
+    for row in range(height):
+        for column in range(width):
+            depth = 1 << ((3 * row + column) % 16)
+            scene.camera[row][column] = (*colour[row][column], depth)
+            if column % 2:
+                scene.rendered[row][column] = (0, 0, 0, 255, depth + conf[row][column])
+            else:
+                alpha = rng.randint(0, 255)
+                rendered = tuple(rng.randint(0, alpha) for _ in range(3))
+                scene.rendered[row][column] = (*rendered, alpha, depth + conf[row][column])
+    return scene
 
 
 def framing_case():
@@ -440,7 +544,7 @@ CASE_CONTENTS = {
     "random_b": "Random geometry, settings and scenes",
     "random_c": "Random settings, conf_shift 12 and 15 included",
     "stripes": "Full width, narrow, no output (rows 4) and short stripes",
-    "flat_edge": "Flat black, white and grey windows across depth edges",
+    "flat_edge": "Flat windows across depth edges, alpha just below rounding steps, one-bit depths",
     "framing": "Leading beats without tuser (3 camera, 1 rendered), tlast mismatches",
     "resets": "Three stripes with one set of settings",
 }
@@ -531,6 +635,15 @@ def statistics(result):
     }
 
 
+def single_bit_depths(beats):
+    """True when every one-bit camera depth occurs in pixel 0 and in pixel 1 of some beat."""
+    seen = [set(), set()]
+    for beat in beats:
+        for index, pixel in enumerate(model.unpack_beat(beat.tdata, model.CAMERA_PIXEL_BITS)):
+            seen[index].add(model.unpack_camera_pixel(pixel)[3])
+    return all({1 << bit for bit in range(16)} <= pixels for pixels in seen)
+
+
 def main():
     failures = []
     total_beats = 0
@@ -563,6 +676,16 @@ def main():
             failures.append(f"framing: STATUS {result.status:x} lacks an error bit")
         if case.name == "flat_edge" and figures["flat"] < 4:
             failures.append("flat_edge: fewer than 4 flat windows with both classes")
+        if case.name == "flat_edge":
+            steps = [p.window for p in result.pixels
+                     if p.column % 2 and p.window.boundary and below_rounding_step(p.window.fg_distance, p.window.bg_distance)]
+            sums = {p.fg_distance + p.bg_distance for p in steps}
+            print(f"           {len(steps)} odd boundary pixels just below an alpha step, {len(sums)} distance sums "
+                  f"from {min(sums, default=0)} to {max(sums, default=0)}")
+            if len(steps) < 60 or len(sums) < 40:
+                failures.append("flat_edge: too few odd boundary pixels just below an alpha step")
+            if not single_bit_depths(case.cam):
+                failures.append("flat_edge: some camera depth bit never stands alone in each pixel of a beat")
         if figures["boundary"] == 0:
             failures.append(f"{case.name}: no boundary pixel")
         if case.name in ("workload", "random_a", "random_b", "random_c") and figures["saturated"] == 0:

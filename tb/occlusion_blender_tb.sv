@@ -16,6 +16,8 @@ module occlusion_blender_tb;
   localparam int EDGE_LIMIT = 400000;
   localparam int MISMATCH_LIMIT = 5;
   localparam int IDLE_CYCLES = 1600;
+  localparam int OUTPUT_CYCLE = 21;
+  localparam int HOLD_CYCLES = 6;
 
   // Register map
   localparam logic [11:0] CTRL = 12'h000;
@@ -213,6 +215,8 @@ module occlusion_blender_tb;
   int latency_count;
   int mismatch_count;
   real last_output_ns;
+  bit hold_first_beats;
+  int hold_count;
 
   // Reset windows, as clock edge numbers
   int core_window_first;
@@ -736,6 +740,22 @@ module occlusion_blender_tb;
   //--------------------------------------------------------------------------
   // Output stream and core reset window
 
+  // Later handshake edge of the pair holding an output beat's bottom-right taps, or -1 before it
+  function automatic int last_pair_edge(input int beat);
+    int stripe;
+    int local_beat;
+    int per_row;
+    int pair;
+    stripe = out_stripe[beat];
+    local_beat = beat - out_start[stripe];
+    per_row = stripe_row_beats[stripe] - 4;
+    pair = (local_beat / per_row + 4) * stripe_row_beats[stripe] + local_beat % per_row + 3;
+    if (cam_edge[cam_start[stripe] + pair] < 0 || rnd_edge[rnd_start[stripe] + pair] < 0)
+      return -1;
+    return cam_edge[cam_start[stripe] + pair] > rnd_edge[rnd_start[stripe] + pair] ?
+           cam_edge[cam_start[stripe] + pair] : rnd_edge[rnd_start[stripe] + pair];
+  endfunction
+
   always @(posedge clk) begin : output_checker
     logic [49:0] seen;
     logic [49:0] wanted;
@@ -747,6 +767,7 @@ module occlusion_blender_tb;
     int rnd_index;
     int input_edge;
     int latency;
+    bit holding;
 
     if (edge_count >= core_window_first && edge_count <= core_window_last) begin
       if (cam_tready !== 1'b0 || rnd_tready !== 1'b0 || out_tvalid !== 1'b0)
@@ -800,29 +821,56 @@ module occlusion_blender_tb;
     if (edge_count == out_jump_edge)
       out_pos = out_jump_target;
 
-    // Drive out_tready for the next cycle
-    case (ready_policy)
-      READY_RANDOM: out_tready <= draw(0, 100) >= ready_low_percent;
-      READY_RUNS: begin
-        // Repeat a run length until it meets a waiting output beat, with short ready runs between
-        if (ready_low_left == 0 && ready_high_left == 0) begin
-          ready_low_left = ready_run_length;
-          if (out_tvalid === 1'b1) begin
-            ready_run_seen[ready_run_length] = 1;
-            ready_run_length = ready_run_length % 40 + 1;
+    // Hold out_tready low while the first beat of a stripe falls due. The FIFO is empty then, so
+    // the beat must be valid in its output cycle without waiting for ready, and stay unchanged.
+    holding = 0;
+    if (hold_first_beats && out_checks_on && out_pos < out_count && out_pos == out_start[out_stripe[out_pos]]) begin
+      input_edge = last_pair_edge(out_pos);
+      if (input_edge >= 0 && edge_count <= input_edge + OUTPUT_CYCLE + 1 + HOLD_CYCLES) begin
+        holding = 1;
+        if (edge_count >= input_edge + OUTPUT_CYCLE + 1) begin
+          if (out_tvalid !== 1'b1)
+            fail($sformatf("first output beat %0d of stripe %0d not valid in cycle %0d after its input with out_tready low",
+                           out_pos, out_stripe[out_pos], edge_count - input_edge - 1));
+          if ({out_tuser, out_tlast, out_tdata} !== out_file[out_pos][49:0])
+            fail($sformatf("output beat %0d waiting for out_tready reads %013h, expected %013h",
+                           out_pos, {out_tuser, out_tlast, out_tdata}, out_file[out_pos][49:0]));
+          if (edge_count == input_edge + OUTPUT_CYCLE + 1 + HOLD_CYCLES) begin
+            hold_count++;
+            $display("[%0d] first beat of stripe %0d valid in cycle %0d with out_tready low", edge_count,
+                     out_stripe[out_pos], OUTPUT_CYCLE);
           end
-          ready_high_left = 1 + int'(draw(0, 3));
-        end
-        if (ready_low_left > 0) begin
-          ready_low_left--;
-          out_tready <= 1'b0;
-        end else begin
-          ready_high_left--;
-          out_tready <= 1'b1;
         end
       end
-      default: out_tready <= 1'b1;
-    endcase
+    end
+
+    // Drive out_tready for the next cycle
+    if (holding) begin
+      out_tready <= 1'b0;
+    end else begin
+      case (ready_policy)
+        READY_RANDOM: out_tready <= draw(0, 100) >= ready_low_percent;
+        READY_RUNS: begin
+          // Repeat a run length until it meets a waiting output beat, with short ready runs between
+          if (ready_low_left == 0 && ready_high_left == 0) begin
+            ready_low_left = ready_run_length;
+            if (out_tvalid === 1'b1) begin
+              ready_run_seen[ready_run_length] = 1;
+              ready_run_length = ready_run_length % 40 + 1;
+            end
+            ready_high_left = 1 + int'(draw(0, 3));
+          end
+          if (ready_low_left > 0) begin
+            ready_low_left--;
+            out_tready <= 1'b0;
+          end else begin
+            ready_high_left--;
+            out_tready <= 1'b1;
+          end
+        end
+        default: out_tready <= 1'b1;
+      endcase
+    end
   end
 
   //--------------------------------------------------------------------------
@@ -1108,7 +1156,7 @@ module occlusion_blender_tb;
   // Hand the stripe to the process of the run's own actions and wait for it. Each run lives in
   // a process of its own, because Verilator takes minutes to build one process holding them all.
   task automatic stripe_hook(input int stripe);
-    if (test_name != "core_reset" && test_name != "csr_reset" && test_name != "errors")
+    if (test_name != "core_reset" && test_name != "csr_reset" && test_name != "errors" && test_name != "stripes")
       return;
     hook_stripe = stripe;
     hook_busy = 1;
@@ -1187,6 +1235,9 @@ module occlusion_blender_tb;
     if (stripe != 1)
       return;
 
+    // Leave a FILTER write in the holding registers across the reset
+    csr_write(FILTER, 32'h000C_0907);
+
     // Reset the register file in mid-stripe
     while (cam_pos < cam_start[0] + 40)
       @(posedge clk);
@@ -1244,6 +1295,48 @@ module occlusion_blender_tb;
     // Write the settings again for the next stripes
     for (int i = 0; i <= stripe && i < stripe_count; i++)
       apply_settings(i);
+  endtask
+
+  // Clear CTRL.enable in stripe 0 while stripe 1 waits at the inputs, then set it again
+  task automatic stripes_hook(input int stripe);
+    logic [31:0] data;
+    int polls;
+
+    if (stripe != 1)
+      return;
+    csr_write(CTRL, 32'h0);
+    if (cam_pos >= cam_start[1] || out_pos >= out_start[1])
+      fail("CTRL.enable cleared after the last beat of stripe 0");
+    stripe_release[1] = 1;
+    $display("[%0d] CTRL.enable cleared in stripe 0, stripe 1 released", edge_count);
+
+    // Wait for stripe 0 to end
+    wait_stripe_accepted(0);
+    polls = 0;
+    do begin
+      csr_read(STATUS, data);
+      polls++;
+      if (polls > 200)
+        fail("busy still set 200 reads after the last beat of stripe 0");
+    end while (data[BUSY]);
+
+    // Check that nothing is taken with enable clear
+    wait_cycles(40);
+    status_expect(4'b0000, "with enable clear after stripe 0");
+    if (cam_pos != cam_start[1] + 2 || rnd_pos != rnd_start[1] + 2)
+      fail($sformatf("with enable clear %0d camera and %0d rendered beats of stripe 1 accepted, expected 2 each",
+                     cam_pos - cam_start[1], rnd_pos - rnd_start[1]));
+    if (cam_tready !== 1'b0 || rnd_tready !== 1'b0)
+      fail($sformatf("cam_tready %b, rnd_tready %b with full skid buffers and enable clear", cam_tready, rnd_tready));
+    if (out_pos != out_start[1])
+      fail($sformatf("%0d output beats of stripe 1 with enable clear", out_pos - out_start[1]));
+    csr_read(STATUS, data);
+    if (data[BUSY])
+      fail("STATUS.busy set with enable clear");
+    $display("[%0d] stripe 0 ended, stripe 1 waits in the skid buffers with enable clear", edge_count);
+
+    // Let stripe 1 run with its own settings
+    csr_write(CTRL, 32'h1);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1475,6 +1568,32 @@ module occlusion_blender_tb;
       csr_expect(address, shadow[address[11:2]]);
     end
 
+    // Read FILTER while its write waits for W. The data held from the write before has other
+    // low bits, which a write performed early would store.
+    csr_write(FILTER, 32'h0003_0A05);
+    csr_write(SPATIAL + 12'h10, 32'h0000_00F2);
+    value = 32'h000C_0603;
+    fork
+      aw_send(FILTER, 0);
+      w_send(value, 4'hF, 16);
+      begin
+        for (int i = 0; i < 3; i++) begin
+          ar_send(FILTER, 0);
+          r_receive(data, response, 0);
+          if (data !== 32'h0003_0A05)
+            fail($sformatf("FILTER reads 0x%08h while its write waits for W, expected 0x00030a05", data));
+        end
+      end
+    join
+    if (read_done_edge >= w_edge)
+      fail("FILTER reads did not finish before W was sent");
+    b_receive(write_response, 0);
+    check_write_response(FILTER, write_response);
+    shadow_write(FILTER, value, 4'hF);
+    csr_expect(FILTER, value);
+    csr_expect(SPATIAL + 12'h10, 32'h0000_00F2);
+    $display("[%0d] FILTER kept its value while AW waited for W", edge_count);
+
     // Queue a second request behind the first
     value = random_word();
     fork
@@ -1620,10 +1739,18 @@ module occlusion_blender_tb;
   endtask
 
   task automatic test_backpressure();
+    int stripes_with_output;
+    hold_first_beats = 1;
     run_case("random_a");
     for (int length = 1; length <= 40; length++)
       if (!ready_run_seen[length])
         fail($sformatf("out_tready was never low for a run of %0d cycles against a waiting beat", length));
+    stripes_with_output = 0;
+    for (int stripe = 0; stripe < stripe_count; stripe++)
+      if (out_start[stripe + 1] > out_start[stripe])
+        stripes_with_output++;
+    if (hold_count != stripes_with_output)
+      fail($sformatf("out_tready held low over the first beat of %0d stripes, expected %0d", hold_count, stripes_with_output));
     check_final_status(status_known, status_expected);
   endtask
 
@@ -1714,6 +1841,8 @@ module occlusion_blender_tb;
     latency_count = 0;
     mismatch_count = 0;
     last_output_ns = 0.0;
+    hold_first_beats = 0;
+    hold_count = 0;
     core_window_first = 1 << 30;
     core_window_last = -1;
     csr_window_first = 1 << 30;
@@ -1854,6 +1983,16 @@ module occlusion_blender_tb;
       test_errors();
       end_run();
     end
+  end
+
+  initial begin : stripes_actions
+    wait (main_ready);
+    if (test_name == "stripes")
+      forever begin
+        wait (hook_busy);
+        stripes_hook(hook_stripe);
+        hook_busy = 0;
+      end
   end
 
   initial begin : errors_actions
