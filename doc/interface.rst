@@ -219,8 +219,10 @@ offset is unmapped.
      - 7:0
      - Range weight for range index ``k``.
 
-Reads return the stored values, so a clamped GEOMETRY field reads back as
-stored. The error flags and ``busy`` are held in the core's clock domain
+GEOMETRY is clamped after the byte strobes have merged the write data
+into the old value, so a write of one byte can also move a field into
+range. Reads return the stored values, so a clamped GEOMETRY field reads
+back as stored. The error flags and ``busy`` are held in the core's clock domain
 and read as levels. They are cleared by the core reset, not by the
 register-file reset.
 

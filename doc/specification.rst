@@ -463,10 +463,10 @@ Floorplan
 =========
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized for 63%
-starting utilization of cells and macros over the core area. The current
-figure comes from the size estimates under Sizes and margins, and you
-should treat it as provisional. At RTL freeze the outline is set from the
-synthesized area and joins the sign-off limits.
+starting utilization of cells and macros over the core area. It was fixed
+at RTL freeze from the synthesized area of the frozen RTL, as derived under
+Sizes and margins: a core of 218.70 by 145.80 um inside a die of 225.18 by
+150.12 um.
 
 Macros
    The macros stand in two rows along the north and south core edges,
@@ -539,8 +539,28 @@ Cells and macros                      18,624
 Core at 63% utilization               29,560
 ====================================  ==================
 
-At 1.5:1 the core is about 211 um wide and 141 um tall. This outline is
-provisional until RTL freeze.
+At 1.5:1 that estimate gives a core of about 211 um by 141 um. The frozen
+RTL replaces it. Its synthesized netlist has 76,862 cells and 15,237
+flip-flops, which come to 12,494.8 um2 of cells once every flip-flop is a
+scan flip-flop, beside 7,373.5 um2 of macros.
+
+====================================  ==================
+Item                                  Value
+====================================  ==================
+Cells, scan flip-flops included       12,494.8 um2
+Macros                                7,373.5 um2
+Core at 63% utilization               31,537 um2
+Core at 1.5:1                         217.5 x 145.0 um
+Core on the row and track grid        218.70 x 145.80 um
+Die, with a 3.24 and 2.16 um margin   225.18 x 150.12 um
+Utilization at the floorplan          62.3%
+====================================  ==================
+
+The core is rounded up to whole rows (0.27 um) and to the 2.16 um grid on
+which the macros' M4 pins meet the routing tracks, so the floorplan starts
+at 62.3%. Taps and port buffers bring placement to 63.5%. ``flow/floorplan.py``
+derives these figures from the synthesized cell report and writes
+``flow/outline.mk``.
 
 The macro rows fit that core with room to spare. A line-buffer row with
 its channel is 16.72 + 4 + 8.36 = 29.08 um wide, so the north row needs

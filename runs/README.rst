@@ -27,6 +27,15 @@ At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% 
 changing and were not committed; R1 and R2 are made by ``make gds`` from the commits that carry their
 change.
 
+RTL freeze
+==========
+
+The RTL was frozen at commit 2c4dfbb, the last change under ``rtl/``, once the first whole sign-off run
+(``signoff.rst``) had passed every check on the design and the four-state check had found its last
+fault. The outline was derived from that netlist (``doc/specification.rst``, section Sizes and
+margins) and is held by two goals in the sign-off configuration. A later change under ``rtl/`` needs a
+reason from a report, a review or a failing test, given in its commit.
+
 Records
 =======
 
@@ -35,3 +44,4 @@ Records
 * ``clock_tree.rst``: the balance of the two clocks, the SRAM clock pins and the hold buffers.
 * ``global_route.rst``: overflow at the edges of the macro rows.
 * ``bench.rst``: the gap schedule that the sign-off bench build did not follow.
+* ``signoff.rst``: the first whole sign-off run.

@@ -5,6 +5,17 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk", "csr_clk"]]
 
+# Outline fixed at RTL freeze from the frozen netlist's area at 63% and 1.5:1
+[[goal]]
+figure = "core_width_um"
+min = 218.7
+max = 218.7
+
+[[goal]]
+figure = "core_height_um"
+min = 145.8
+max = 145.8
+
 [files]
 synth = "build/synth/occlusion_blender.v"
 def = "build/flow/results/asap7/occlusion_blender/base/6_final.def"
