@@ -80,7 +80,7 @@ cases-check:
 arith-check:
 	python3 tests/lane_arithmetic.py
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run signoff/occlusion_blender.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
 
