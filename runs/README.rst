@@ -30,10 +30,10 @@ change.
 RTL freeze
 ==========
 
-The RTL was frozen at commit 2c4dfbb, the last change under ``rtl/``, once the first whole sign-off run
-(``signoff.rst``) had passed every check on the design and the four-state check had found its last
-fault. The outline was derived from that netlist (``doc/specification.rst``, section Sizes and
-margins) and is held by two goals in the sign-off configuration. A later change under ``rtl/`` needs a
+The RTL was frozen at commit 2c4dfbb, the last change under ``rtl/``, once the whole sign-off runs
+(``signoff.rst``) and the four-state check had found no further fault in it. The outline was derived
+from that netlist (``doc/specification.rst``, section Sizes and margins) and is held by two goals in
+the sign-off configuration. A later change under ``rtl/`` needs a
 reason from a report, a review or a failing test, given in its commit.
 
 Records

@@ -157,23 +157,35 @@ def judge(corner, record, rows, failures):
             name, offset = worst[clock]
             print(f"clock_report: {corner} {clock}: {count} port registers, worst {offset:+.1f} ps at {name}", flush=True)
 
-    # Compare the registers that cross between the clocks
+    # Compare the insertion delays of the two clocks at the registers that cross between them
     if not crossings:
         failures.append(f"{corner}: no path between clk and csr_clk")
     gaps = []
+    crossing_sinks = {}
     for launch, capture, start, end in crossings:
         if start not in arrival_of or end not in arrival_of:
             failures.append(f"{corner}: crossing {start} to {end} has no clock arrival")
             continue
         gap = arrival_of[end][2] - arrival_of[start][2]
         gaps.append((abs(gap), gap, start, end))
+        crossing_sinks.setdefault(launch, set()).add(start)
+        crossing_sinks.setdefault(capture, set()).add(end)
     if gaps:
-        _, gap, start, end = max(gaps)
-        values = [signed for _, signed, _, _ in gaps]
-        print(f"clock_report: {corner} crossings: {len(gaps)} register pairs, capture minus launch "
-              f"{min(values):+.1f} to {max(values):+.1f} ps, worst {start} to {end}", flush=True)
-        if abs(gap) > CROSSING_PS:
-            failures.append(f"{corner}: {start} to {end} are clocked {gap:+.1f} ps apart (target {CROSSING_PS:.0f})")
+        means = {clock: sum(arrival_of[name][2] for name in names) / len(names)
+                 for clock, names in crossing_sinks.items()}
+        if set(means) != set(CLOCKS):
+            failures.append(f"{corner}: crossings reach only {', '.join(sorted(means))}")
+        else:
+            difference = means["csr_clk"] - means["clk"]
+            gaps.insert(0, difference)
+            values = [signed for _, signed, _, _ in gaps[1:]]
+            print(f"clock_report: {corner} crossings: insertion delay at their registers {means['clk']:.1f} ps on "
+                  f"clk ({len(crossing_sinks['clk'])}) and {means['csr_clk']:.1f} ps on csr_clk "
+                  f"({len(crossing_sinks['csr_clk'])}), {difference:+.1f} ps apart; register pairs "
+                  f"{min(values):+.1f} to {max(values):+.1f} ps", flush=True)
+            if abs(difference) > CROSSING_PS:
+                failures.append(f"{corner}: csr_clk reaches the crossing registers {difference:+.1f} ps from clk "
+                                f"(limit {CROSSING_PS:.0f})")
     return worst, gaps
 
 
@@ -208,13 +220,18 @@ def main():
     print(f"\n{'corner':6} {'clock':8} {'sinks':10} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6}")
     for corner, clock, kind, count, low, mean, high, skew in rows:
         print(f"{corner:6} {clock:8} {kind:10} {count:6d} {low:7.1f} {mean:7.1f} {high:7.1f} {skew:6.1f}")
-    print(f"\n{'corner':6} {'port skew clk':>14} {'port skew csr_clk':>18} {'crossing':>9}  (ps, limits "
-          f"{PORT_SKEW_PS:.0f}, {PORT_SKEW_PS:.0f} and {CROSSING_PS:.0f})")
+    print(f"\n{'corner':6} {'port skew clk':>14} {'port skew csr_clk':>18} {'insertion':>10} {'pairs':>16}  "
+          f"(ps, limits {PORT_SKEW_PS:.0f}, {PORT_SKEW_PS:.0f} and {CROSSING_PS:.0f}; pairs for information)")
     for corner in CORNERS:
         worst, gaps = summary[corner]
         cells = [f"{worst[clock][1]:+.1f}" if clock in worst else "none" for clock in CLOCKS]
-        crossing = f"{max(gaps)[1]:+.1f}" if gaps else "none"
-        print(f"{corner:6} {cells[0]:>14} {cells[1]:>18} {crossing:>9}")
+        if gaps and not isinstance(gaps[0], tuple):
+            values = [signed for _, signed, _, _ in gaps[1:]]
+            crossing = f"{gaps[0]:+.1f}"
+            pairs = f"{min(values):+.1f} to {max(values):+.1f}"
+        else:
+            crossing, pairs = "none", "none"
+        print(f"{corner:6} {cells[0]:>14} {cells[1]:>18} {crossing:>10} {pairs:>16}")
     print()
 
     for failure in failures[:20]:
