@@ -122,5 +122,8 @@ power-check:
 # Whole sign-off from a clean checkout: the block to GDS, the sign-off command and the own checks
 .PHONY: signoff
 signoff: gds
-	signoff run signoff/occlusion_blender.toml --out build/signoff/occlusion_blender
-	$(MAKE) --no-print-directory check-floorplan flow-check equiv check-static scan-check power-check xcheck arith-check
+	status=0; \
+	signoff run signoff/occlusion_blender.toml --out build/signoff/occlusion_blender || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
+		arith-check || status=1; \
+	exit $$status
