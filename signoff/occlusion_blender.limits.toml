@@ -103,3 +103,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: the frozen netlist's cells and macros at 63% starting utilization give a
+# 1.5:1 core of 217.5 x 145.0 um, 218.70 x 145.80 um on the row and pin grid, in a die of 225.18 x 150.12 um
+[[goal]]
+figure = "die_area_um2"
+min = 33800
+max = 33808
