@@ -2,13 +2,13 @@
 Design Review
 =============
 
-The plan of the occlusion blender was reviewed against its requirements
-before design work began, by engineers who had no part in writing it. They
-worked concrete cases through the plan and recomputed its budgets, and
-each fault below comes with the case that shows it. The eight faults R1 to
-R8 were all accepted and the plan was changed. A second review of the
-changed plan found the four faults S1 to S4, which were fixed in *Occlusion
-Blender Specification*.
+The plan of the occlusion blender was checked against its requirements in
+two rounds before design work began. Concrete cases were worked through the
+plan and its budgets were recomputed, and each fault below comes with the
+case that shows it. The eight faults R1 to R8 of the first round were all
+accepted and the plan was changed. The second round, on the changed plan,
+found the four faults S1 to S4, which were fixed in *Occlusion Blender
+Specification*.
 
 .. list-table::
    :header-rows: 1
