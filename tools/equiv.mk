@@ -8,7 +8,7 @@ EQUIV_WALL = 600
 # Netlists, newest first unless NETLIST is given
 EQUIV_SYNTH_NETLIST = $(SYNTH_DIR)/occlusion_blender.v
 EQUIV_PLACED = $(FLOW_RESULTS)/3_place.odb
-EQUIV_ROUTED = $(FLOW_RESULTS)/6_final.odb
+EQUIV_ROUTED = $(FINAL_RESULTS)/6_final.odb
 EQUIV_FOUND = $(wildcard $(EQUIV_SYNTH_NETLIST) $(EQUIV_PLACED) $(EQUIV_ROUTED))
 NETLIST ?= $(if $(EQUIV_FOUND),$(firstword $(shell ls -t $(EQUIV_FOUND))))
 

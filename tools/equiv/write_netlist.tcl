@@ -28,6 +28,10 @@ if {$scan_flops > 0} {
     set removed 0
     foreach bterm [$block getBTerms] {
         if {[string match {scan_out\[*\]} [$bterm getName]]} {
+            set net [$bterm getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 0
+            }
             odb::dbBTerm_destroy $bterm
             incr removed
         }
