@@ -28,7 +28,7 @@ outline: $(SYNTH_DIR)/occlusion_blender.v
 	python3 flow/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --outline flow/outline.mk --macros flow/macros.tcl
 
 # Layout stages, all made again when the netlist or any setting changes
-FLOW_SETTINGS = $(wildcard flow/*.mk flow/*.tcl constraints/*.sdc) tools/tools.mk
+FLOW_SETTINGS = $(filter-out flow/eco.%,$(wildcard flow/*.mk flow/*.tcl constraints/*.sdc)) tools/tools.mk
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/occlusion_blender.v $(FLOW_SETTINGS)
 	mkdir -p $(FLOW_RESULTS)
@@ -57,6 +57,14 @@ route: cts
 gds: route
 	$(FLOW) finish
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FLOW_RESULTS)/6_final.def
+
+# Timing ECO on the routed block, the flow's last stage
+include flow/eco.mk
+
+.PHONY: final
+final: gds
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FINAL_RESULTS)/6_final.def
 
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.def
 
@@ -87,41 +95,42 @@ bench:
 # Layout picture of the routed block
 picture: build/pictures/layout.png
 
-build/pictures/layout.png: $(FLOW_RESULTS)/6_final.def scripts/layout_picture.py
+build/pictures/layout.png: $(FINAL_RESULTS)/6_final.def scripts/layout_picture.py
 	mkdir -p build/pictures
 	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd out=$@
 
 # Flow gate: slack, router violations and overflow of the last stage
 flow-check:
 	python3 scripts/check_flow.py --logs $(FLOW_DIR)/logs/asap7/occlusion_blender/base --stage finish
+	python3 scripts/check_flow.py --logs $(FLOW_DIR)/logs/asap7/occlusion_blender/eco --stage eco
 
 # Constraints and taps on the placed design
 early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: model-check cases-check arith-check bench gds check-floorplan flow-check equiv early
+ci: model-check cases-check arith-check bench final check-floorplan flow-check equiv early
 
 # Own checks on the routed design
 .PHONY: check-static
 check-static:
-	python3 scripts/check_vt_share.py $(FLOW_RESULTS)/6_final.def
-	python3 scripts/check_instances.py $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/6_final.def
-	python3 scripts/clock_report.py --netlist $(FLOW_RESULTS)/6_final.v --spef $(FLOW_RESULTS)/6_final.spef \
+	python3 scripts/check_vt_share.py $(FINAL_RESULTS)/6_final.def
+	python3 scripts/check_instances.py $(FLOW_RESULTS)/3_place.def $(FINAL_RESULTS)/6_final.def
+	python3 scripts/clock_report.py --netlist $(FINAL_RESULTS)/6_final.v --spef $(FINAL_RESULTS)/6_final.spef \
 		--sdc constraints/func.sdc --work build/checks/static/clock
 
 # Scan shift through every chain, and the idle-power ratio, on the routed netlist
 CHECKS_DIR = build/checks
 .PHONY: scan-check power-check
 scan-check:
-	python3 scripts/scan_shift.py --simulator '$(NETSIM)' --netlist $(FLOW_RESULTS)/6_final.v \
+	python3 scripts/scan_shift.py --simulator '$(NETSIM)' --netlist $(FINAL_RESULTS)/6_final.v \
 		--chains $(FLOW_RESULTS)/scan_chains.txt --build $(CHECKS_DIR)/scan
 power-check:
-	python3 scripts/idle_power.py --simulator '$(NETSIM)' --netlist $(FLOW_RESULTS)/6_final.v \
-		--sdc $(FLOW_RESULTS)/6_final.sdc --spef $(FLOW_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
+	python3 scripts/idle_power.py --simulator '$(NETSIM)' --netlist $(FINAL_RESULTS)/6_final.v \
+		--sdc $(FINAL_RESULTS)/6_final.sdc --spef $(FINAL_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
 
-# Whole sign-off from a clean checkout: the block to GDS, the sign-off command and the own checks
+# Whole sign-off from a clean checkout: the block to its final GDS, the sign-off command and the own checks
 .PHONY: signoff
-signoff: gds
+signoff: final
 	status=0; \
 	signoff run signoff/occlusion_blender.toml --out build/signoff/occlusion_blender || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \

@@ -21,8 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform's list is replaced whole, because it sets the variable after this file. DFFHQx4 has no
-# scan twin, and the scan flops may be sized.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+# scan twin, and the scan flops may be sized. The weak cells stay barred, as the platform has them, but
+# for the HB delay cells, which give hold repair the delay of two or three BUFx2 in less area.
+WEAK_CELLS = *x1p*_ASAP7* HAxp5_ASAP7* $(foreach letter,A B C D E F G I J K L M N O P Q R S T U V W X Y Z,$(letter)*xp*_ASAP7*)
+override export DONT_USE_CELLS = $(WEAK_CELLS) ICG* DFFHQx4_ASAP7_75t_*
 
 # Floorplan
 include $(dir $(DESIGN_CONFIG))outline.mk
@@ -38,10 +40,15 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/port_buffers.tcl
 export PRE_IO_PLACEMENT_TCL = flow/pins.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Aim the placement's routing demand at 85% of capacity, to leave room for the cells that the tree, hold
+# buffers and timing repair add later. Global routing then filled its tightest gcells to 90% of what
+# detailed routing can take, against 97% without it.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export POST_DETAIL_PLACE_TCL = flow/summary.tcl
 
 # Clock tree
@@ -55,7 +62,3 @@ export HOLD_SLACK_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl
-
-# Global routing
-export FASTROUTE_TCL = flow/fastroute.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

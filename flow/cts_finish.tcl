@@ -33,18 +33,20 @@ proc clock_leaves {net} {
 # Give the rising clock arrival at a pin at the slow corner, midway between early and late
 proc rise_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "cts: no rising clock arrival at $pin"
     }
     return [expr {($early + $late) / 2}]
 }
 
 # Drive each SRAM clock pin from a buffer at the macro's inner edge, fed from the register tree where the
-# pin's arrival comes nearest the registers' mean. The north row's pins lie at the core's top edge, 42 um
-# from the nearest row, and on the nearest leaf they were clocked 100 ps late.
+# pin is clocked about 30 ps before the registers' mean. The north row's pins lie at the core's top edge,
+# 42 um from the nearest row, and on the nearest leaf they were clocked 100 ps late. The lead takes 30 ps
+# off the 55 ps hold check of every macro input, and the macro paths keep over 90 ps of setup slack at SS.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set register_mean [mean_clock_arrival clk slow]
+set sram_lead 30
 set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 set index 0
 foreach entry $::sram_clocks {
@@ -84,7 +86,7 @@ foreach entry $::sram_clocks {
         error "cts: no leaf of [$root getName] for [$inst getName]"
     }
 
-    # Try the nearest leaf and the nets above it, until the pin is clocked early
+    # Try the nearest leaf and the nets above it, until the pin is clocked early enough
     set best ""
     set best_error inf
     set candidate $nearest
@@ -93,13 +95,13 @@ foreach entry $::sram_clocks {
         estimate_parasitics -placement
         set offset [expr {[rise_arrival $pin_name] - $register_mean}]
         $input disconnect
-        if {abs($offset) < $best_error} {
+        if {abs($offset + $sram_lead) < $best_error} {
             set best $candidate
-            set best_error [expr {abs($offset)}]
+            set best_error [expr {abs($offset + $sram_lead)}]
             set best_offset $offset
         }
         set driver [$candidate getFirstOutput]
-        if {$offset < 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        if {$offset < -$sram_lead || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             break
         }
         set candidate [[[$driver getInst] findITerm A] getNet]

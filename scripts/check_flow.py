@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -11,6 +12,7 @@ STAGES = [
     ("cts", "4_1_cts.json", "cts"),
     ("global route", "5_1_grt.json", "globalroute"),
     ("finish", "6_report.json", "finish"),
+    ("eco", "6_report.json", "finish"),
 ]
 
 
@@ -72,6 +74,25 @@ def main():
                 print(f"check_flow: router violations {errors}: {verdict}")
                 if verdict == "FAIL":
                     failures.append(f"{errors} router violations and flow_router_drc is not pending")
+
+    # Hold the ECO's routing to no violation, or to no change
+    if args.stage == "eco":
+        log = logs / "6_0_eco.log"
+        if not log.exists():
+            failures.append("6_0_eco.log is missing")
+        else:
+            text = log.read_text(errors="replace")
+            rounds = [int(count) for count in re.findall(r"detailed routing ended with (\d+) violations", text)]
+            unchanged = "eco: nothing missed the margins" in text
+            if not rounds and not unchanged:
+                failures.append("6_0_eco.log shows neither a routed round nor an unchanged block")
+            elif rounds:
+                verdict = "ok" if rounds[-1] == 0 else "FAIL"
+                print(f"check_flow: ECO router violations {rounds[-1]} after {len(rounds)} rounds: {verdict}")
+                if verdict == "FAIL":
+                    failures.append(f"{rounds[-1]} router violations after the ECO")
+            else:
+                print("check_flow: ECO changed nothing: ok")
 
     # Hold global routing to no overflow
     if args.stage in ("global route", "finish"):

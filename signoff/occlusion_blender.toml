@@ -18,8 +18,8 @@ max = 145.8
 
 [files]
 synth = "build/synth/occlusion_blender.v"
-def = "build/flow/results/asap7/occlusion_blender/base/6_final.def"
-gds = "build/flow/results/asap7/occlusion_blender/base/6_final.gds"
+def = "build/flow/results/asap7/occlusion_blender/eco/6_final.def"
+gds = "build/flow/results/asap7/occlusion_blender/eco/6_final.gds"
 
 [[mode]]
 name = "func"
