@@ -61,6 +61,10 @@ gds: route
 # Timing ECO on the routed block, the flow's last stage
 include flow/eco.mk
 
+# Hand-off views from the final layout
+FINAL_DIR = $(FINAL_RESULTS)
+include handoff.mk
+
 .PHONY: final
 final: gds
 	$(MAKE) --no-print-directory eco
@@ -131,8 +135,9 @@ power-check:
 # Whole sign-off from a clean checkout: the block to its final GDS, the sign-off command and the own checks
 .PHONY: signoff
 signoff: final
+	$(MAKE) --no-print-directory handoff
 	status=0; \
 	signoff run signoff/occlusion_blender.toml --out build/signoff/occlusion_blender || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
-		arith-check || status=1; \
+		arith-check views-check || status=1; \
 	exit $$status

@@ -60,3 +60,49 @@ mode = "func"
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# Views that integration reads, committed by "make views" and built by "make handoff"
+[[rebuilt]]
+committed = "views/occlusion_blender.lef"
+built = "build/handoff/occlusion_blender.lef"
+
+[[rebuilt]]
+committed = "views/occlusion_blender_*.lib"
+built = "build/handoff/occlusion_blender_*.lib"
+
+[[rebuilt]]
+committed = "views/occlusion_blender_*.sdc"
+built = "build/handoff/occlusion_blender_*.sdc"
+
+# Faults of the view checks, each run on the part of the check that it breaks. The needs are the final
+# database and DEF, which the checks read, and the SPEF and models, which are over 1 MB.
+[[fault]]
+patch = "tests/faults/views_pin_side.patch"
+build = "make build/handoff/occlusion_blender.lef"
+command = "make views-check VIEWS_CHECK_PARTS=lef"
+says = "out_tvalid on the west of the die, not the east edge"
+needs = ["build/flow/results/asap7/occlusion_blender/eco/6_final.odb",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.def"]
+
+[[fault]]
+patch = "tests/faults/views_arc_shift.patch"
+build = "make build/handoff/occlusion_blender_ss.lib build/handoff/occlusion_blender_tt.lib build/handoff/occlusion_blender_ff.lib"
+command = "make views-check VIEWS_CHECK_PARTS=models"
+says = "MISS model ss: hold, 0 ps ramp"
+needs = ["build/flow/results/asap7/occlusion_blender/eco/6_final.odb",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.def",
+         "build/handoff/occlusion_blender_ss.spef", "build/handoff/occlusion_blender_tt.spef",
+         "build/handoff/occlusion_blender_ff.spef"]
+
+[[fault]]
+patch = "tests/faults/views_hold_from_slow.patch"
+build = "make build/handoff/occlusion_blender_func.sdc build/handoff/occlusion_blender_shift.sdc"
+command = "make views-check VIEWS_CHECK_PARTS=sdc"
+says = "MISS sdc func: delays and budgets"
+needs = ["build/flow/results/asap7/occlusion_blender/eco/6_final.odb",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.def",
+         "build/handoff/occlusion_blender_ss.spef", "build/handoff/occlusion_blender_tt.spef",
+         "build/handoff/occlusion_blender_ff.spef",
+         "build/handoff/occlusion_blender_ss.lib", "build/handoff/occlusion_blender_tt.lib",
+         "build/handoff/occlusion_blender_ff.lib"]
+
