@@ -92,6 +92,11 @@ cases-check:
 arith-check:
 	python3 tests/lane_arithmetic.py
 
+# The bench at one lane, which the sign-off command's extra benches cannot carry (see runs/bench.rst)
+.PHONY: bench-lanes1
+bench-lanes1:
+	BENCH_LANES=1 tb/run_bench.sh
+
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run signoff/occlusion_blender.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
@@ -112,7 +117,7 @@ flow-check:
 early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: model-check cases-check arith-check bench final check-floorplan flow-check equiv early
+ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv early
 
 # Own checks on the routed design
 .PHONY: check-static

@@ -1,7 +1,13 @@
 // Occlusion blender
 
+// Take the lane count from a define when a build sets one, because a testbench may not override
+// the parameter. Synthesis sets the parameter itself.
+`ifndef OCCLUSION_BLENDER_LANES
+`define OCCLUSION_BLENDER_LANES 2
+`endif
+
 module occlusion_blender #(
-  parameter int LANES = 2
+  parameter int LANES = `OCCLUSION_BLENDER_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -2,10 +2,17 @@
 
 `timescale 1ns/1ps
 
+// Lane count of the build, the same define that sets the design's default
+`ifndef OCCLUSION_BLENDER_LANES
+`define OCCLUSION_BLENDER_LANES 2
+`endif
+
 module occlusion_blender_tb;
 
-  // Bench sizes and limits, with LANES at the design's default since a bench may not override it
-  localparam int LANES = 2;
+  // Bench sizes and limits. LANES follows the design through the define, since a bench may not
+  // override the parameter.
+  localparam int LANES = `OCCLUSION_BLENDER_LANES;
+  localparam int BEAT_CYCLES = 2 / LANES;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_OUT = 16384;
   localparam int MAX_WRITES = 2048;
@@ -16,7 +23,9 @@ module occlusion_blender_tb;
   localparam int EDGE_LIMIT = 400000;
   localparam int MISMATCH_LIMIT = 5;
   localparam int IDLE_CYCLES = 1600;
-  localparam int OUTPUT_CYCLE = 21;
+  // At one lane a beat waits two more cycles in its skid buffer, and an output beat waits one
+  // more cycle for its second pixel from the lane
+  localparam int OUTPUT_CYCLE = LANES == 2 ? 21 : 24;
   localparam int HOLD_CYCLES = 6;
 
   // Register map
@@ -188,6 +197,12 @@ module occlusion_blender_tb;
   int cam_edge [MAX_BEATS];
   int rnd_edge [MAX_BEATS];
   real first_input_ns;
+
+  // Input hold-off inside the stripes of the stall run
+  bit stall_watch;
+  int watched_beats;
+  int cam_stall_cycles;
+  int rnd_stall_cycles;
 
   // Error placement
   bit trial_hold;
@@ -632,8 +647,18 @@ module occlusion_blender_tb;
     logic [83:0] cam_word;
     logic [99:0] rnd_word;
 
+    // Count the cycles in which tready held a watched beat off
+    if (stall_watch) begin
+      if (cam_tvalid === 1'b1 && cam_tready !== 1'b1)
+        cam_stall_cycles++;
+      if (rnd_tvalid === 1'b1 && rnd_tready !== 1'b1)
+        rnd_stall_cycles++;
+    end
+
     // Record accepted beats
     if (cam_tvalid === 1'b1 && cam_tready === 1'b1) begin
+      if (stall_watch)
+        watched_beats++;
       cam_edge[cam_pos] = edge_count;
       if (cam_pos == cam_flip_pos)
         cam_flip_edge = edge_count;
@@ -709,7 +734,25 @@ module occlusion_blender_tb;
       rnd_tlast <= rnd_go ? rnd_word[96] : 1'b0;
       rnd_tdata <= rnd_go ? rnd_word[95:0] : 96'h0;
     end
+
+    // Watch the beats of a stripe from its fourth on, once the skid buffers have filled
+    stall_watch = test_name == "stall" && in_stripe_body(cam_pos, cam_stripe_of(cam_pos), cam_start) &&
+                  in_stripe_body(rnd_pos, rnd_stripe_of(rnd_pos), rnd_start);
   end
+
+  function automatic bit in_stripe_body(input int position, input int stripe, input int start [MAX_STRIPES]);
+    return stripe >= 0 && position >= start[stripe] + 3;
+  endfunction
+
+  // Hold each watched beat off through tready for BEAT_CYCLES - 1 cycles, and never longer
+  assert property (@(posedge clk) stall_watch && cam_tvalid && cam_tready |=> cam_tready == (BEAT_CYCLES == 1))
+    else $error("[%0d] cam_tready %b in the cycle after a watched camera beat, expected %b", edge_count, cam_tready, BEAT_CYCLES == 1);
+  assert property (@(posedge clk) stall_watch && rnd_tvalid && rnd_tready |=> rnd_tready == (BEAT_CYCLES == 1))
+    else $error("[%0d] rnd_tready %b in the cycle after a watched rendered beat, expected %b", edge_count, rnd_tready, BEAT_CYCLES == 1);
+  assert property (@(posedge clk) stall_watch && cam_tvalid && !cam_tready |=> cam_tready)
+    else $error("[%0d] cam_tready held a camera beat off for more than one cycle", edge_count);
+  assert property (@(posedge clk) stall_watch && rnd_tvalid && !rnd_tready |=> rnd_tready)
+    else $error("[%0d] rnd_tready held a rendered beat off for more than one cycle", edge_count);
 
   function automatic bit cam_ends_stripe(input int position);
     int stripe;
@@ -1693,6 +1736,7 @@ module occlusion_blender_tb;
     int first_edge;
     int last_edge;
     int length;
+    int spacing;
     real throughput;
     real busy_end_ns;
     real idle_start_ns;
@@ -1701,11 +1745,17 @@ module occlusion_blender_tb;
     run_case("workload");
     busy_end_ns = last_output_ns;
 
-    // Check that no beat pair waited
+    // Check the input pace. The two skid buffer entries fill at the full rate, and the core then
+    // takes a beat every BEAT_CYCLES cycles.
     length = stripe_row_beats[0] * stripe_rows[0];
-    for (int i = 1; i < length; i++)
-      if (cam_edge[cam_start[0] + i] != cam_edge[cam_start[0] + i - 1] + 1 || rnd_edge[rnd_start[0] + i] != rnd_edge[rnd_start[0] + i - 1] + 1)
-        fail($sformatf("input stalled at beat %0d of the workload stripe", i));
+    for (int i = 1; i < length; i++) begin
+      spacing = i <= 2 ? 1 : BEAT_CYCLES;
+      if (cam_edge[cam_start[0] + i] != cam_edge[cam_start[0] + i - 1] + spacing ||
+          rnd_edge[rnd_start[0] + i] != rnd_edge[rnd_start[0] + i - 1] + spacing)
+        fail($sformatf("input beat %0d of the workload stripe accepted %0d and %0d cycles after the one before, expected %0d",
+                       i, cam_edge[cam_start[0] + i] - cam_edge[cam_start[0] + i - 1],
+                       rnd_edge[rnd_start[0] + i] - rnd_edge[rnd_start[0] + i - 1], spacing));
+    end
     if (latency_count != out_count)
       fail($sformatf("latency measured for %0d of %0d output beats", latency_count, out_count));
     first_edge = cam_edge[cam_start[0]];
@@ -1776,6 +1826,18 @@ module occlusion_blender_tb;
     check_final_status(1, 32'h0);
   endtask
 
+  task automatic test_stall();
+    run_case("stripes");
+    $display("[%0d] %0d watched beats, camera held off %0d cycles and rendered %0d cycles through tready",
+             edge_count, watched_beats, cam_stall_cycles, rnd_stall_cycles);
+    if (watched_beats == 0)
+      fail("no beat was watched in the stall run");
+    if (cam_stall_cycles != (BEAT_CYCLES - 1) * watched_beats || rnd_stall_cycles != (BEAT_CYCLES - 1) * watched_beats)
+      fail($sformatf("inputs held off %0d and %0d cycles for %0d watched beats, expected %0d each at %0d lane(s)",
+                     cam_stall_cycles, rnd_stall_cycles, watched_beats, (BEAT_CYCLES - 1) * watched_beats, LANES));
+    check_final_status(status_known, status_expected);
+  endtask
+
   task automatic test_core_reset();
     run_case("resets");
     check_final_status(1, 32'h0);
@@ -1816,6 +1878,10 @@ module occlusion_blender_tb;
     long_gap_cycles = 0;
     present_from_edge = 0;
     first_input_ns = -1.0;
+    stall_watch = 0;
+    watched_beats = 0;
+    cam_stall_cycles = 0;
+    rnd_stall_cycles = 0;
     trial_hold = 0;
     hold_position = 0;
     trial_stripe = -1;
@@ -1907,7 +1973,8 @@ module occlusion_blender_tb;
 
     if (test_name != "workload" && test_name != "bubbles" && test_name != "gaps" && test_name != "backpressure" &&
         test_name != "stripes" && test_name != "flat_edge" && test_name != "framing" && test_name != "errors" &&
-        test_name != "core_reset" && test_name != "csr_reset" && test_name != "registers" && test_name != "random")
+        test_name != "core_reset" && test_name != "csr_reset" && test_name != "registers" && test_name != "random" &&
+        test_name != "stall")
       fail($sformatf("unknown test %s", test_name));
     main_ready = 1;
   end
@@ -2003,6 +2070,14 @@ module occlusion_blender_tb;
         errors_hook(hook_stripe);
         hook_busy = 0;
       end
+  end
+
+  initial begin : run_stall
+    wait (main_ready);
+    if (test_name == "stall") begin
+      test_stall();
+      end_run();
+    end
   end
 
   initial begin : run_core_reset

@@ -4,9 +4,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Take another file list, build folder or extra plusargs from the environment
+# Take another file list, build folder, lane count or extra plusargs from the environment
 files=${BENCH_FILES:-tb/bench.f}
-build=${BENCH_BUILD:-build/bench/obj}
+lanes=${BENCH_LANES:-2}
+if [ "$lanes" = 2 ]; then
+  build=${BENCH_BUILD:-build/bench/obj}
+else
+  build=${BENCH_BUILD:-build/bench/obj_lanes$lanes}
+fi
 period_ns=0.709
 
 runs=(
@@ -24,12 +29,23 @@ runs=(
   "+test=random +seed=4"
 )
 
+# Keep the one-lane build to the stream runs
+if [ "$lanes" = 1 ]; then
+  runs=(
+    "+test=workload"
+    "+test=stall"
+    "+test=bubbles +seed=1"
+    "+test=backpressure +seed=3"
+    "+test=random +seed=4"
+  )
+fi
+
 # Build once, with the options of the sign-off build
-echo "building the bench from $files into $build"
+echo "building the bench from $files at $lanes lane(s) into $build"
 mkdir -p "$build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-INITIALDLY --x-initial unique --x-assign unique \
-    --top-module occlusion_blender_tb -f "$files" --Mdir "$build" -o bench -j 2 \
+    -DOCCLUSION_BLENDER_LANES="$lanes" --top-module occlusion_blender_tb -f "$files" --Mdir "$build" -o bench -j 2 \
     --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"
   echo "build failed, see $build/build.log"
