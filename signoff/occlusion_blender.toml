@@ -106,3 +106,93 @@ needs = ["build/flow/results/asap7/occlusion_blender/eco/6_final.odb",
          "build/handoff/occlusion_blender_ss.lib", "build/handoff/occlusion_blender_tt.lib",
          "build/handoff/occlusion_blender_ff.lib"]
 
+# Planted faults in the own checks
+[[fault]]
+name = "macro_turned_r180"
+build = "python3 tests/faults/flip_macro.py"
+command = "make check-floorplan"
+says = "FAIL macro linebuf row 1 fakeram7_256x32: orientation S is neither R0 nor MY"
+needs = ["build/flow/results/asap7/occlusion_blender/base/2_floorplan.def",
+         "build/flow/results/asap7/occlusion_blender/base/3_place.def"]
+
+[[fault]]
+name = "output_pin_on_west_edge"
+build = "python3 tests/faults/pin_side.py"
+command = "make check-floorplan"
+says = "FAIL pin sides: out_tdata[0] on the west edge"
+needs = ["build/flow/results/asap7/occlusion_blender/base/2_floorplan.def",
+         "build/flow/results/asap7/occlusion_blender/base/3_place.def"]
+
+[[fault]]
+name = "router_violations"
+build = "python3 tests/faults/router_violations.py"
+command = "make flow-check"
+says = "check_flow: FAIL 100 router violations"
+
+[[fault]]
+name = "buffers_swapped_to_slvt"
+build = "python3 tests/faults/slvt_swap.py"
+command = "make check-static"
+says = "check_vt_share: FAIL SLVT share"
+needs = ["build/flow/results/asap7/occlusion_blender/base/3_place.def",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.def",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.v",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.spef"]
+
+[[fault]]
+name = "sram_macro_lost"
+build = "python3 tests/faults/drop_macro.py"
+command = "make check-static"
+says = "check_instances: FAIL SRAM macros 8 fakeram_256x64 (expected 8), 4 fakeram7_256x32 (expected 5)"
+needs = ["build/flow/results/asap7/occlusion_blender/base/3_place.def",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.def",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.v",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.spef"]
+
+[[fault]]
+name = "hold_buffer_on_clock_pin"
+build = "python3 tests/faults/late_clock_pin.py"
+command = "make check-static"
+says = "ps from the clk mean (limit 30)"
+needs = ["build/flow/results/asap7/occlusion_blender/base/3_place.def",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.def",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.v",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.spef"]
+
+[[fault]]
+name = "flop_missing_from_chain_list"
+build = "python3 tests/faults/break_chain.py"
+command = "make scan-check"
+says = "FAIL: chain 7: netlist order leaves the recorded order"
+needs = ["build/flow/results/asap7/occlusion_blender/eco/6_final.v",
+         "build/flow/results/asap7/occlusion_blender/base/scan_chains.txt"]
+
+# Release only, because the power check takes about 4 minutes
+[[fault]]
+name = "lane_clock_gates_open"
+build = "python3 tests/faults/open_lane_gates.py"
+command = "make power-check"
+says = "FAIL: idle standard-cell power is"
+needs = ["build/flow/results/asap7/occlusion_blender/eco/6_final.v",
+         "build/flow/results/asap7/occlusion_blender/eco/6_final.spef"]
+release = true
+
+[[fault]]
+patch = "tests/faults/bresp_reset.patch"
+command = "make xcheck"
+says = "unknown output samples"
+
+[[fault]]
+patch = "tests/faults/mean_reciprocal.patch"
+command = "make arith-check"
+says = "class means: FAIL"
+
+[[fault]]
+patch = "tests/faults/weight_rounding.patch"
+command = "make model-check"
+says = "FAIL weight rounds to 1: got 0, expected 1"
+
+[[fault]]
+patch = "tests/faults/stale_cases.patch"
+command = "make cases-check"
+says = "tests/cases/workload/cam.hex |"
