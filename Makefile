@@ -137,12 +137,14 @@ power-check:
 	python3 scripts/idle_power.py --simulator '$(NETSIM)' --netlist $(FINAL_RESULTS)/6_final.v \
 		--sdc $(FINAL_RESULTS)/6_final.sdc --spef $(FINAL_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
 
-# Whole sign-off from a clean checkout: the block to its final GDS, the sign-off command and the own checks
+# Whole sign-off from a clean checkout: the block to its final GDS, the sign-off command and the own checks.
+# SIGNOFF_ARGS takes --release and --record.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory handoff
 	status=0; \
-	signoff run signoff/occlusion_blender.toml --out build/signoff/occlusion_blender || status=1; \
+	signoff run signoff/occlusion_blender.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender || status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
 		arith-check views-check || status=1; \
 	exit $$status
