@@ -117,7 +117,7 @@ flow-check:
 early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv early
+ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv views-check early
 
 # Own checks on the routed design
 .PHONY: check-static

@@ -5,15 +5,15 @@ occlusion_blender,bench_idle_end_ns,2099.7
 occlusion_blender,bench_idle_start_ns,965.304
 occlusion_blender,bench_latency_cycles,21
 occlusion_blender,bench_pixels_per_lane_cycle,1
-occlusion_blender,cell_area_um2,13429.6
+occlusion_blender,cell_area_um2,13522.1
 occlusion_blender,core_area_um2,31886.5
 occlusion_blender,die_area_um2,33804
 occlusion_blender,excepted_endpoints,0
 occlusion_blender,exceptions,2
-occlusion_blender,hold_slack_ns,0.00575
+occlusion_blender,hold_slack_ns,0.01402
 occlusion_blender,period_ns,0.709
-occlusion_blender,power_mw,126.659
-occlusion_blender,setup_slack_ns,0.022852
+occlusion_blender,power_mw,125.939
+occlusion_blender,setup_slack_ns,0.027651
 occlusion_blender,synth_cells,76849
 occlusion_blender,timed_endpoints,62804
-occlusion_blender,wire_length_um,542962
+occlusion_blender,wire_length_um,545452
