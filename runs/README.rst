@@ -20,12 +20,27 @@ T4    setup margin of 10 ps after the tree    finish        +15.6    0        me
 T5    no chain ends on a port-fed flop        finish        +25.3    0        +3.7    16        0     n/a
 R1    output tags cleared when empty          finish        +21.6    0        +7.9    5         0     13,472
 R2    20% routing reserve, 100 iterations     finish        +17.3    0        +8.0    1         0     13,505
+C1    no M6, M7 straps; stock route settings  finish        +19.4    0        +7.1    1         0     13,526
+C2    C1, tree skew limited to 10 ps          finish        +15.6    0        +0.4    1         0     13,544
+C3    M8 mesh 5.4 um, SRAM lead, scan order   finish        +21.0    0        +7.9    9         0     13,514
+C4    C3 without the scan order, GPL target   finish        +19.0    0        +9.7    7         0     13,525
+C5    M8 straps inside one gcell row          finish        +23.5    0        +8.9    9         0     13,476
+C6    M5 pairs every 10.8 um                  finish        +20.5    0        +6.6    5         0     13,496
+C7    narrow M8, two-row via stacks           finish        +18.0    0        +5.3    0         0     13,491
+C8    C7, port buffers at their pins          finish        +19.2    0        +9.6    0         0     13,456
+F1    C8 with the ECO stage                   ECO           +19.3    0        +11.9   0         0     n/a
+C9    C8 without the GPL target               finish        +15.2    0        +9.4    0         0     13,505
+C13   HB delay cells, buffers at every input  finish        +19.0    0        +9.9    0         0     13,434
+F2    C13, M7 pads at 7 widths, SRAM straps   ECO           +23.6    0        +14.1   0         0     13,597
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
 "n/a" marks a figure that the run did not keep. Runs T1 to T5 were made while the RTL was still
 changing and were not committed; R1 and R2 are made by ``make gds`` from the commits that carry their
-change.
+change. The C runs are trials of the closure work on the frozen RTL, each ``make gds`` with one or two
+changes, kept only as their records describe. F1 and F2 went on through ``make final``, the ECO stage,
+and a whole sign-off run. F2 is the final layout, made by ``make final`` from the release commit. For
+the ECO stage's rows, WNS and hold are the stage's own timing on extracted wires.
 
 RTL freeze
 ==========
@@ -41,7 +56,11 @@ Records
 
 * ``size.rst``: cell counts at one and two lanes, and the choice of two.
 * ``placed_timing.rst``: the difference stage at the first placement, and timing at each stage since.
-* ``clock_tree.rst``: the balance of the two clocks, the SRAM clock pins and the hold buffers.
-* ``global_route.rst``: overflow at the edges of the macro rows.
-* ``bench.rst``: the gap schedule that the sign-off bench build did not follow.
-* ``signoff.rst``: the first whole sign-off run.
+* ``global_route.rst``: the routing overflow, its cause in the power grid, and the grid sized from the
+  drop budget.
+* ``clock_tree.rst``: the balance of the two clocks, the SRAM clock taps and the hold buffers by class.
+* ``eco.rst``: the ECO stage on the routed block.
+* ``views.rst``: the hand-off views and their agreement with the block's own timing.
+* ``faults.rst``: the faults planted in the project's own checks.
+* ``bench.rst``: the gap schedule that the sign-off bench build did not follow, and the one-lane build.
+* ``signoff.rst``: the whole sign-off runs, first of R2 and then of the final layout.

@@ -1,6 +1,6 @@
-================================
+=================================
 Global routing and the power grid
-================================
+=================================
 
 Run R2 ended global routing with one gcell edge one track over capacity, and only after the reserve
 for the detailed router had been lowered from the stock 25% to 20% and the router given 100 congestion
@@ -68,18 +68,18 @@ All runs are ``make gds`` from the frozen RTL at 6 threads, with the stock 25% r
 iterations, and drop figures from the flow's own analysis (vectorless, SS, the worse of VDD and VSS),
 which reads about twice the sign-off figure.
 
-=====  =========================================================  ========  ========  ============
-Run    Grid and placement                                        Overflow  Tightest  Drop (flow)
-=====  =========================================================  ========  ========  ============
-R2     M5, M6 pairs every 2.7 um, M7, M8, M9 (20% reserve)        1         103%      2.35%
-C1     M5 every 5.4 um, stacks to M8 1.6 um wide every 21.6 um    1         98%       12.3%
-C4     M8 0.32 um every 5.4 um, M9 every 10.8 um                  7         93%       2.91%
-C5     C4 with the M8 straps inside one gcell row                 9         90%       3.09%
-C6     M5 0.312 um pairs every 10.8 um                            5 (M3)    93%       3.24%
-C7     M5 0.216 um, M8 0.16 um, two-column rail vias              0         92%       2.70%
-F1     C7, port buffers at their pins (C8), ECO                   0         90%       2.45%
-F2     F1 with three-column stacks and SRAM straps (final)        0         89%       2.45%
-=====  =========================================================  ========  ========  ============
+===  =======================================================  ========  ========  ===========
+Run  Grid and placement                                       Overflow  Tightest  Drop (flow)
+===  =======================================================  ========  ========  ===========
+R2   M5, M6 pairs every 2.7 um, M7, M8, M9 (20% reserve)      1         103%      2.35%
+C1   M5 every 5.4 um, stacks to M8 1.6 um wide every 21.6 um  1         98%       12.3%
+C4   M8 0.32 um every 5.4 um, M9 every 10.8 um                7         93%       2.91%
+C5   C4 with the M8 straps inside one gcell row               9         90%       3.09%
+C6   M5 0.312 um pairs every 10.8 um                          5 (M3)    93%       3.24%
+C7   M5 0.216 um, M8 0.16 um, two-column rail vias            0         92%       2.70%
+F1   C7, port buffers at their pins (C8), ECO                 0         90%       2.45%
+F2   F1 with three-column stacks and SRAM straps (final)      0         89%       2.45%
+===  =======================================================  ========  ========  ===========
 
 C1 fed each M5 strap from 21.6 um away and left the narrow SRAMs on one strap of each net. In C4 and C5
 every overflowing edge sat on a via stack: a stack cuts about five of the nine M6 tracks of its gcell
@@ -98,12 +98,12 @@ Run F2 ends global routing with no overflow at the stock reserve and iterations,
 fewer wires on every horizontal layer (``scripts/edge_usage.py``, segments that cross the gcell's left
 or right side):
 
-==================================  ==========  ==========
-Gcell (um), side                    R2 M2/M4/M6  F2 M2/M4/M6
-==================================  ==========  ==========
-(119.13, 55.29), right              7 / 7 / 7   2 / 6 / 4
-(134.52, 54.72), right              6 / 8 / 7   5 / 5 / 4
-==================================  ==========  ==========
+==================================  ============  ============
+Gcell (um), side                    R2 M2/M4/M6   F2 M2/M4/M6
+==================================  ============  ============
+(119.13, 55.29), right              7 / 7 / 7     2 / 6 / 4
+(134.52, 54.72), right              6 / 8 / 7     5 / 5 / 4
+==================================  ============  ============
 
 ::
 

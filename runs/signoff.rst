@@ -1,61 +1,145 @@
-========================
-First whole sign-off run
-========================
+===================
+Whole sign-off runs
+===================
 
-The first whole run of ``signoff run signoff/occlusion_blender.toml`` read the routed block of run R2
-(RTL at commit 2c4dfbb) in both modes (``func`` and ``shift``) at the slow, typical and fast corners.
-It took about 17 minutes and ended in SIGNOFF FAIL on two checks:
+Final layout, run F2
+====================
+
+The first whole run of ``signoff run signoff/occlusion_blender.toml`` on the final layout of run F2 (the
+ECO stage's GDS and DEF, RTL of commit 2c4dfbb) took 21 minutes. Every check passed but ``faults``,
+whose three view-check faults could not run in the copies that the command makes: the view targets
+depended on a make rule for the ECO stage's database, which pulled in the base database that a copy
+leaves out. The rule was removed, since the views read the final database as a file, and
+``signoff run --only faults`` then caught all 14 planted faults.
+
+Clean checkout and release
+--------------------------
+
+``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of commit 110afde, with an empty
+build folder, rebuilt the final layout bit for bit (the DEF and LEF have the checksums of F2) in about
+5 minutes, and every own check passed on it with the figures of F2: floorplan and flow gates,
+equivalence of the final netlist, SLVT share 17.6%, 80,183 placed instances, clock report (+7.4 ps at
+SS), scan shift through all 16 chains, the four-state check, the idle-power ratio 8.97%, the lane
+arithmetic and the views check. Its sign-off step stopped at once, because the command takes
+``--record`` only in a run of its own:
 
 ::
 
-   FAIL  structure    5 of 6 items passed
-         fail unread_input: 14 unread inputs not listed under [[allow]] what = "unread_input":
-         csr_araddr[0], csr_araddr[1], csr_arprot[0], csr_arprot[1], csr_arprot[2] and 9 more
-   ERROR record       0 of 1 items passed
-         error run: runs/signoff.csv has no row for occlusion_blender: run once with --record
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-Every other check passed: bench, gatesim (24 of 24), coverage (100% of lines and branches), mutants
-(with five survivors), equiv, rtl, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
-corners, parasitics, slack (36 of 36), clocks, electrical, sdc, constrained, exceptions and goals.
+A whole run with ``--record`` on the same clone and build then ended in SIGNOFF PASS (30 checks passed,
+21 minutes) and wrote ``runs/signoff.csv``, committed as 1b4e9cd. The release run on that commit, in the same clone and build
+(``signoff run signoff/occlusion_blender.toml --release``), took 24 minutes and ended in SIGNOFF PASS
+with nothing open. It planted all 15 faults, the idle-power fault among them, and held the committed
+views equal to the rebuilt ones. Its figures equal those of F2 below.
 
-The unread inputs are address bits 1 and 0 and the ``prot`` bits of both AXI4-Lite address channels,
-which the interface ignores, and write data bits 31 to 28, which no register field reaches. They were
-listed under ``[[allow]]`` with those reasons, and the structure check then passed. The five surviving
-mutants each got a sharper test in the bench (see the commit that lists them), after which the
-mutant check caught 30 of 30 and 20 of 20.
+::
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  faults       15 of 15 items passed, 488 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS occlusion_blender: 31 passed; not applicable: frozen, antenna, levels
+
+The command's own equivalence check passed with a note that it is not a full proof: 2,311 of its
+48,795 compare points, in the lanes' tap multipliers, rest on 20,000 random cycles. The project's
+``make equiv`` proves the same final netlist equal to the RTL in full (strict mode, registers free,
+``scan_en`` held at 0).
+
+==========================  ========================  ==========================================
+Figure (run F2)             Value                     Note
+==========================  ========================  ==========================================
+Setup slack, SS             +27.7 ps                  func mode; shift +6.63 ns
+Hold slack, FF / SS / TT    +14.0 / +33.0 / +21.1 ps  func and shift alike
+Port-register clock skew    19.6 ps                   limit 30 ps
+Clock latency, clk / csr    249 / 244 ps              SS, mean arrival at the registers
+Clock slew                  23.0 ps                   limit 60 ps
+Static IR drop              0.94%                     6.6 mV; the block's share is 1.5%
+Power, workload             125.9 mW                  of which macros 70.8 mW, an estimate
+DRC                         0                         42,018 markers of rules that stock blocks
+                                                      also break
+Router violations           0
+Mutants                     30 of 30                  and 20 of 20 in control logic
+==========================  ========================  ==========================================
+
+Paths that touch the SRAMs, and the power and drop, rest on the macros' typical-only views and the
+assumed 1.5 mW a macro, so they are estimates.
+
+Worst setup path, SS, func
+--------------------------
+
+From a window register of lane 0 to a tap's colour difference two stages on, through the tap's adder
+tree. The launching register sits behind the window's clock gate, the capturing one behind stage 5's.
+
+::
+
+   Startpoint: g_lane[0].u_lane.u_window.pixel[4][0][8]$_DFF_P_ (clk)
+   Endpoint:   g_lane[0].u_lane.g_tap[4].u_tap.red_green_distance[8]$_DFF_P_ (clk)
+   clock arrival at the launching register            282.4 ps
+   clock to QN                                          72.1 ps
+   24 cells (OR2, MAJ, FA, AO22 and the like)          539.1 ps   arrival 893.5 ps
+   capture edge 709 ps, clock arrival                  242.8 ps   (951.8 ps)
+   uncertainty -21.0, reconvergence +13.4, setup -23.0 ps         required 921.2 ps
+   slack                                               +27.7 ps
+
+Worst hold paths, func
+----------------------
+
+At FF and SS the worst hold paths are shift paths, from one scan flop's QN straight to the next flop's
+scan input on the same clock leaf, which meet hold by their own clock to output.
+
+::
+
+   FF: g_lane[1].u_lane.u_blend.blended[18] -> blended[17]/SI
+   clock arrival 131.2 ps, clock to QN 27.9 ps, wire 0.1 ps          arrival 159.2 ps
+   capture clock 151.4 ps, uncertainty +8.0, reconvergence -19.8, hold +5.5 ps
+                                                                      required 145.1 ps
+   slack +14.0 ps
+
+   SS: g_lane[0].u_lane.u_class_mean.scale[12] -> scale[17]/SI
+   clock arrival 237.0 ps, clock to QN 52.5 ps, wire 0.2 ps          arrival 289.7 ps
+   capture clock 272.5 ps, uncertainty +8.0, reconvergence -35.3, hold +11.6 ps
+                                                                      required 256.7 ps
+   slack +33.0 ps
+
+Worst path in shift
+-------------------
+
+In the shift mode every port has 3.0 ns of the 10 ns period outside the block, so the worst setup path
+runs from an input port. Its worst hold path is the FF path above.
+
+::
+
+   Startpoint: cam_tvalid (input port, 3.0 ns after the clock at the reference register, 267.7 ps)
+   Endpoint:   u_cam_skid.ready_q$_SDFF_PP0_ (clk)
+   input buffer, 6 cells of the skid buffer's ready logic              arrival 3,547.2 ps
+   capture edge 10 ns, clock arrival 218.9 ps, uncertainty -21.0, setup -16.7 ps
+                                                                      required 10,181.2 ps
+   slack +6.63 ns
+
+First whole run, R2
+===================
+
+The first whole run read the routed block of run R2. It took about 17 minutes and first failed on the
+structure check (14 unread inputs not yet listed under ``[[allow]]``: address bits 1 and 0 and the
+``prot`` bits of both AXI4-Lite address channels, which the interface ignores, and write data bits 31
+to 28, which no register field reaches) and on the missing record. With those inputs listed and five
+mutant survivors answered by sharper bench tests, a second run ended in SIGNOFF PASS and wrote
+``runs/signoff.csv``.
 
 ==========================  ============  ==========================================
-Figure                      Value         Note
+Figure (run R2)             Value         Note
 ==========================  ============  ==========================================
 Setup slack, SS             +22.9 ps      func mode; shift +6.66 ns
 Hold slack, FF              +5.75 ps      worst of all corners and modes
-Port-register clock skew    27.9 ps       limit 30 ps (5% of the period is 35 ps)
-Clock latency, clk / csr    250 / 253 ps  SS, mean arrival at the registers
-Clock slew                  24.2 ps       limit 60 ps
-Static IR drop              1.06%         7.4 mV, limit 3%; macros at 1.5 mW each
+Port-register clock skew    27.9 ps       limit 30 ps
+Static IR drop              1.06%         7.4 mV
 Power, workload             126.7 mW      of which macros 70.9 mW, an estimate
-DRC                         0             65,982 markers of rules that stock blocks also break
-Router violations           0
-Utilisation                 65.5%         cells, taps and macros over the core
 ==========================  ============  ==========================================
 
-Paths that touch the SRAM macros, and the power and IR drop, rest on the macros' typical-only views and
-the assumed 1.5 mW a macro, so they are estimates. The hold margin at the fast corner is small
-(5.75 ps); the flow repairs to a 10 ps margin on its own timing, which reads about 2 ps better than
-sign-off's extraction.
-
-A second whole run on the same routed block, with the inputs listed and the sharper bench, ended in
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable) and wrote
-its figures to ``runs/signoff.csv`` with ``--record``. Its figures equal the first run's above.
-
-::
-
-   PASS  structure    7 of 7 items passed
-         note: unread inputs that are listed: 14
-   PASS  mutants      2 of 2 items passed
-   SIGNOFF PASS occlusion_blender: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-The project's own checks on that block pass, except one gcell edge of global-route overflow, which is
-listed in ``signoff/pending`` (``global_route.rst``). The clock report first failed on register pairs
-across the two clocks (21.9 ps against 20 ps) and now holds the plan's figure, the difference of the
-insertion delays at those registers (6.0 ps), as ``clock_tree.rst`` explains.
+The project's own checks then listed one miss, one gcell edge of global-route overflow, which the
+closure work removed (``global_route.rst``). Run F1, the first whole run of the closure work, failed DRC
+on 867 M7 pads of the new grid's via stacks (rule M7.W.3) and showed a drop of 1.56% at the narrow
+SRAMs; both led to the grid of F2.
