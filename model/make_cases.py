@@ -13,7 +13,7 @@ from occlusion_blender import Beat, Settings
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
-BEAT_LIMIT = 12000
+BEAT_LIMIT = 16000
 DEPTH_MAX = 0xFFFF
 
 
@@ -297,12 +297,17 @@ def random_case(name, seed, range_shifts, special=None):
     return case
 
 
+# Rows of the last stripe of the stripes case. The row count uses bit 11 only past 2,048 rows, and
+# the narrow row keeps the stripe near 10,000 beats.
+TALL_ROWS = 2052
+
+
 def stripes_case():
     rng = random.Random(6)
     case = Case("stripes")
-    geometry = [(256, 5), (5, 7), (6, 4), (8, 6)]
+    geometry = [(256, 5), (5, 7), (6, 4), (8, 6), (5, TALL_ROWS)]
     for stripe, (row_beats, rows) in enumerate(geometry):
-        settings = random_settings(rng, row_beats, rows, range_shift=[2, 5, 1, 4][stripe], conf_shift=rng.randint(2, 6))
+        settings = random_settings(rng, row_beats, rows, range_shift=[2, 5, 1, 4, 6][stripe], conf_shift=rng.randint(2, 6))
         if stripe == 0:
             settings.spatial = gaussian_spatial(1.4)
             settings.range_weight = falling_range(5.0)
@@ -543,7 +548,7 @@ CASE_CONTENTS = {
     "random_a": "Random geometry, settings and scenes",
     "random_b": "Random geometry, settings and scenes",
     "random_c": "Random settings, conf_shift 12 and 15 included",
-    "stripes": "Full width, narrow, no output (rows 4) and short stripes",
+    "stripes": "Full width, narrow, no output (rows 4), short and 2,052-row stripes",
     "flat_edge": "Flat windows across depth edges, alpha just below rounding steps, one-bit depths",
     "framing": "Leading beats without tuser (3 camera, 1 rendered), tlast mismatches",
     "resets": "Three stripes with one set of settings",
@@ -692,6 +697,8 @@ def main():
             failures.append(f"{case.name}: no saturated pixel")
         if case.name in ("workload", "random_c") and figures["w0"] == 0:
             failures.append(f"{case.name}: no window with W = 0")
+        if case.name == "stripes" and max(settings.rows for settings in case.settings) <= 2048:
+            failures.append("stripes: no stripe of more than 2,048 rows, so bit 11 of the row count is never set")
 
     write_readme(table)
     print(f"total input beats {total_beats}")

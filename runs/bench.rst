@@ -58,3 +58,105 @@ The sign-off coverage check did build the extra bench with the define, and all f
 there with the figures above. It still counted the 531 lines and 171 branches of the two-lane
 design, so the code that only one lane uses was not measured. The netlist simulation runs only the
 design's own bench, so no one-lane netlist is simulated.
+
+Row count past 2,048 rows
+=========================
+
+The sign-off mutant check passed with one survivor in its control draw:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 323 s
+           note: survivor 110 (control): rtl/stripe_control.sv:143: bit 11 of 'row + 12'd1' stuck at 0, in the logic of u_stripe_control.row (Yosys's $add, pin Y, bit 11 of 12)
+
+The row count of the stripe control is 12 bits wide, and bit 11 is first set in row 2,048. The tallest
+stripe of any case had 14 rows, so no run came near it, although the reset value of GEOMETRY gives 2,564
+rows. The stripes case now ends with a fifth stripe of 5 beats by 2,052 rows (10,260 beats, 2,048
+output rows), which ``model/make_cases.py`` builds with its own settings and scene. The stripe extends
+the stripes run rather than adding a run, because the bench already has the twelve runs that the
+sign-off command allows. The four earlier stripes of the case are unchanged. The narrow row is the
+smallest that GEOMETRY allows, so the case folder grows from 84 KB to 592 KB (48 KB after gzip), and the
+input beats of all cases grow from 4,398 to 14,658. The limit in ``model/make_cases.py`` is raised from
+12,000 to 16,000 beats to match.
+
+With the mutant in place the row count falls from 2,047 to 0, the stripe never reaches its last row,
+and the stripes run stops on the watchdog:
+
+::
+
+   [16070] FAIL: watchdog: no handshake for 3000 cycles (cam 11647/11647, rnd 11647/11647, out 2307/2311)
+
+The testbench checks, after all output of the case has matched, that the stripes case holds a stripe of
+at least 2,049 rows. It does so in the stripes run and in the one-lane stall run. The case generator
+fails as well when no stripe of the case is taller than 2,048 rows. Both checks were seen to fail, the
+testbench on the cases of commit 73e043c and the generator with the stripe cut to 2,048 rows:
+
+::
+
+   [2538] FAIL: case stripes has no stripe of 2049 rows or more, its tallest has 7
+   FAIL stripes: no stripe of more than 2,048 rows, so bit 11 of the row count is never set
+
+The stripes run now reaches its final STATUS read at clock edge 13,097 instead of 2,545, and takes
+0.10 s instead of 0.04 s in ``tb/run_bench.sh``. All twelve runs took 0.33 s there, and the sign-off bench check gave 0.274 s of RTL
+simulation. In the one-lane stall run 11,632 beats are now watched, where the record above gives 1,375.
+
+Counters and pointers
+---------------------
+
+Every counter and pointer of the RTL was checked in a temporary copy of the testbench, which sampled
+it by its hierarchical name in every cycle of each run. The committed testbench must not reach inside
+the design, so it checks the tall stripe from its ports only. The table gives the two-lane build, with
+the run that reaches each top value.
+
+=================================================  =====  ===========================  ================
+Counter or pointer                                 Width  Top value reached            Run
+=================================================  =====  ===========================  ================
+row count (``row``)                                12     2,052                        stripes
+last row of the settings copy (``last_row``)       12     2,051 during a stripe        stripes
+beat count and SRAM word address (``beat``)        8      255                          stripes
+last beat and ``tlast`` beat of the settings copy  8      255 and 254                  stripes
+line-buffer row select (``line_row``)              5      wraps 414 times              stripes
+rendered-buffer row select (``rendered_row``)      3      wraps 691 times              stripes
+skid-buffer fill, each input (``count``)           2      2                            bubbles, gaps,
+                                                                                       backpressure,
+                                                                                       stripes
+skid-buffer write and read pointers                1      toggle on every beat         every stream run
+output FIFO fill (``stored``)                      5      23, bit 4 cleared 3 times    backpressure
+output credit (``credit_used``)                    5      24, bit 4 cleared 3 times    backpressure
+output FIFO write and read pointers, one-hot       23     wrap 4 times each            backpressure
+register-file write and read address               10     0x3FF                        registers
+GEOMETRY ``rows`` field                            12     4,095                        registers
+GEOMETRY ``row_beats`` field                       9      256                          registers
+=================================================  =====  ===========================  ================
+
+The register-file rows are in the ``csr_clk`` domain and all others in the core domain. Both row
+selects and both FIFO pointers are one-hot. The word address of the SRAMs is the beat count, registered
+in cycles 1 and 2.
+
+No counter wraps in operation. The row count is cleared at the end of each stripe and reaches at most
+``rows``, and the beat count is cleared at the end of each row. The all-ones value of the row count
+(4,095) needs a stripe of 4,095 rows, which is 20,475 beats at the narrowest row, so it is not run.
+Every bit of the row count is set and cleared in the stripes run. The credit stops at 24 and the FIFO
+fill at 23 by design, so their higher codes cannot occur, and a skid buffer never holds 3 beats. The
+block has no error or status counters, because the STATUS flags are single bits. The other
+``csr_clk`` fields are written with all ones and read back in the registers run.
+
+Mutant check
+------------
+
+===============================================================  ===============  ===============  =========
+Run                                                              All modules      Control          Survivors
+===============================================================  ===============  ===============  =========
+mutant check on commit 73e043c                                   30 of 30 (100%)  19 of 20 (95%)   1 (110)
+mutant check on the working tree of 2026-12-22, commit <commit>  30 of 30 (100%)  20 of 20 (100%)  none
+===============================================================  ===============  ===============  =========
+
+Both runs used ``--only mutants --out build/bench_a/mutants`` and drew the same mutants. In the second,
+mutant 110 was caught by the stripes run. The draw depends on more than the sources. A run on commit
+73e043c into another folder drew a different mutant 110 (in the register file) and caught 30 of 30 and
+20 of 20, and the run below did not draw the row mutant either.
+
+The checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of the sign-off command then
+passed together on the working tree of 2026-12-22 (commit <commit>), with 531 of 531 lines and 171 of
+171 branches covered and 30 of 30 and 20 of 20 mutants caught. The netlist simulations of the sign-off
+command were not run. They repeat the stripes run, which is now five times as long in cycles.

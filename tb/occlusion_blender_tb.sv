@@ -27,6 +27,8 @@ module occlusion_blender_tb;
   // more cycle for its second pixel from the lane
   localparam int OUTPUT_CYCLE = LANES == 2 ? 21 : 24;
   localparam int HOLD_CYCLES = 6;
+  // Bit 11 of the row count is first set in row 2,048
+  localparam int TALL_ROWS = 2049;
 
   // Register map
   localparam logic [11:0] CTRL = 12'h000;
@@ -1826,8 +1828,22 @@ module occlusion_blender_tb;
     check_final_status(1, 32'h0);
   endtask
 
+  // Require a stripe tall enough for bit 11 of the row count, once all its output has matched
+  task automatic check_tall_stripe();
+    int tallest;
+    tallest = 0;
+    for (int stripe = 1; stripe < stripe_count; stripe++)
+      if (stripe_rows[stripe] > stripe_rows[tallest])
+        tallest = stripe;
+    if (stripe_rows[tallest] < TALL_ROWS)
+      fail($sformatf("case stripes has no stripe of %0d rows or more, its tallest has %0d", TALL_ROWS, stripe_rows[tallest]));
+    $display("[%0d] stripe %0d of %0d rows matched, through row %0d", edge_count, tallest, stripe_rows[tallest],
+             stripe_rows[tallest] - 1);
+  endtask
+
   task automatic test_stall();
     run_case("stripes");
+    check_tall_stripe();
     $display("[%0d] %0d watched beats, camera held off %0d cycles and rendered %0d cycles through tready",
              edge_count, watched_beats, cam_stall_cycles, rnd_stall_cycles);
     if (watched_beats == 0)
@@ -2038,6 +2054,8 @@ module occlusion_blender_tb;
     wait (main_ready);
     if (test_name == "stripes" || test_name == "flat_edge" || test_name == "framing") begin
       run_case(test_name);
+      if (test_name == "stripes")
+        check_tall_stripe();
       check_final_status(status_known, status_expected);
       end_run();
     end
