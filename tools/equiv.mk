@@ -14,7 +14,8 @@ NETLIST ?= $(if $(EQUIV_FOUND),$(firstword $(shell ls -t $(EQUIV_FOUND))))
 
 # Stages of a second synthesis run, which guide the search. It gives the same netlist as make synth.
 EQUIV_STAGES = $(EQUIV_DIR)/synthesis/stages
-EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_DESIGN ?= design.json
+EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 
 $(EQUIV_STAGES)/hints.lec: $(EQUIV_RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/equiv/stages.tcl
 	rm -rf $(EQUIV_DIR)/synthesis
@@ -27,7 +28,7 @@ $(EQUIV_STAGES)/hints.lec: $(EQUIV_RTL) constraints/func.sdc $(SYNTH_SCRIPT) too
 
 equiv: $(EQUIV_STAGES)/hints.lec
 	@test -n "$(NETLIST)" || (echo "equiv: FAIL: no netlist, run make synth or the flow first"; exit 1)
-	python3 tools/equiv/check.py --netlist $(NETLIST) --lanes $(LANES) --work $(EQUIV_DIR) \
+	python3 tools/equiv/check.py --netlist $(NETLIST) --design $(EQUIV_DESIGN) --lanes $(LANES) --work $(EQUIV_DIR) \
 		--hints $(EQUIV_STAGES) --hints-netlist $(EQUIV_DIR)/synthesis/occlusion_blender.v \
 		--synth-netlist $(EQUIV_SYNTH_NETLIST) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) \
 		--pnr "$(PNR)" --synth $(SYNTH) --checker $(EQUIV) $(if $(EQUIV_MUTATE),--mutate $(EQUIV_MUTATE))
