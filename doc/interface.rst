@@ -96,7 +96,10 @@ output      24 bit  R [7:0], G [15:8], B [23:16]      pixel 0 [23:0],
 ==========  ======  ================================  =====================
 
 Depths are unsigned millimetres, and a camera depth of 0 means no
-measurement. The rendered colour is premultiplied by its alpha.
+measurement. From release 1.1 (ECO 1) a camera depth of 65,535 also means
+no measurement, because it marks a depth beyond the camera's range. A
+rendered depth of 65,535 is an ordinary depth. The rendered colour is
+premultiplied by its alpha.
 
 Handshakes
 ----------

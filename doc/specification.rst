@@ -85,19 +85,26 @@ Confidence
 
 For every camera pixel the compare stage forms a 4-bit confidence from its
 own depth and the depth of the rendered pixel at the same row and column.
-A camera depth of 0 means that the camera has no measurement. Such a pixel
-is invalid and its confidence is 0.
+A camera depth of 0 means that the camera has no measurement. From release
+1.1 (ECO 1) a camera depth of 65,535 is treated the same way, because it
+marks a depth beyond the camera's range. Such a pixel is invalid and its
+confidence is 0. A camera depth of 65,534 and a rendered depth of 65,535
+are ordinary depths. In release 1.0 only a camera depth of 0 is invalid.
 
 ::
 
    diff = depth_rnd - depth_cam - bias
-   conf = clamp(diff >>> conf_shift, 0, 15)      if depth_cam != 0
-   conf = 0                                      if depth_cam == 0
+   conf = clamp(diff >>> conf_shift, 0, 15)      if 0 < depth_cam < 65535
+   conf = 0                                      if depth_cam == 0 or 65535
 
 ``bias`` is a 16-bit two's-complement value in millimetres, ``diff`` fits
 in 18 signed bits, and ``>>>`` is an arithmetic shift (floor division by
 ``2**conf_shift``). A high confidence means that the real surface is in
 front of the virtual one.
+
+The compare stage clears a camera depth of 65,535 to 0 as the beat pair
+enters the input register, so the line buffer holds such a pixel as one
+without a measurement.
 
 Filtered mask
 -------------

@@ -1,0 +1,58 @@
+--- a/tb/occlusion_blender_tb.sv
++++ b/tb/occlusion_blender_tb.sv
+@@ -1734,6 +1734,17 @@
+     join
+   endtask
+ 
++  // Play another case in the same run, once the one before has ended and left its flags checked
++  task automatic run_next_case(input string name);
++    streams_on = 0;
++    cam_pos = 0;
++    rnd_pos = 0;
++    out_pos = 0;
++    latency_count = 0;
++    csr_write(STATUS, 32'hE);
++    run_case(name);
++  endtask
++
+   task automatic test_workload();
+     int first_edge;
+     int last_edge;
+@@ -1990,7 +2001,7 @@
+     if (test_name != "workload" && test_name != "bubbles" && test_name != "gaps" && test_name != "backpressure" &&
+         test_name != "stripes" && test_name != "flat_edge" && test_name != "framing" && test_name != "errors" &&
+         test_name != "core_reset" && test_name != "csr_reset" && test_name != "registers" && test_name != "random" &&
+-        test_name != "stall")
++        test_name != "stall" && test_name != "far_depth")
+       fail($sformatf("unknown test %s", test_name));
+     main_ready = 1;
+   end
+@@ -2052,11 +2063,17 @@
+ 
+   initial begin : run_plain
+     wait (main_ready);
+-    if (test_name == "stripes" || test_name == "flat_edge" || test_name == "framing") begin
++    if (test_name == "stripes" || test_name == "flat_edge" || test_name == "framing" || test_name == "far_depth") begin
+       run_case(test_name);
+       if (test_name == "stripes")
+         check_tall_stripe();
+       check_final_status(status_known, status_expected);
++
++      // Carry the far-depth case in the flat_edge run, because sign-off allows twelve runs
++      if (test_name == "flat_edge") begin
++        run_next_case("far_depth");
++        check_final_status(status_known, status_expected);
++      end
+       end_run();
+     end
+   end
+--- a/tb/run_bench.sh
++++ b/tb/run_bench.sh
+@@ -37,6 +37,7 @@
+     "+test=bubbles +seed=1"
+     "+test=backpressure +seed=3"
+     "+test=random +seed=4"
++    "+test=far_depth"
+   )
+ fi
+ 
