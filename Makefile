@@ -28,7 +28,7 @@ outline: $(SYNTH_DIR)/occlusion_blender.v
 	python3 flow/floorplan.py --cells $(SYNTH_DIR)/cells.rpt --outline flow/outline.mk --macros flow/macros.tcl
 
 # Layout stages, all made again when the netlist or any setting changes
-FLOW_SETTINGS = $(filter-out flow/eco.%,$(wildcard flow/*.mk flow/*.tcl constraints/*.sdc)) tools/tools.mk
+FLOW_SETTINGS = $(filter-out flow/eco.% flow/eco1.%,$(wildcard flow/*.mk flow/*.tcl constraints/*.sdc)) tools/tools.mk
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/occlusion_blender.v $(FLOW_SETTINGS)
 	mkdir -p $(FLOW_RESULTS)
@@ -64,6 +64,9 @@ include flow/eco.mk
 # Hand-off views from the final layout
 FINAL_DIR = $(FINAL_RESULTS)
 include handoff.mk
+
+# ECO 1 on the final layout
+include eco1.mk
 
 .PHONY: final
 final: gds
@@ -117,34 +120,40 @@ flow-check:
 early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv views-check early
+ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv views-check early eco1-ci
 
-# Own checks on the routed design
+# Own checks on the routed design, the final layout unless CHECKED_RESULTS names another
+CHECKED_RESULTS ?= $(FINAL_RESULTS)
 .PHONY: check-static
 check-static:
-	python3 scripts/check_vt_share.py $(FINAL_RESULTS)/6_final.def
-	python3 scripts/check_instances.py $(FLOW_RESULTS)/3_place.def $(FINAL_RESULTS)/6_final.def
-	python3 scripts/clock_report.py --netlist $(FINAL_RESULTS)/6_final.v --spef $(FINAL_RESULTS)/6_final.spef \
-		--sdc constraints/func.sdc --work build/checks/static/clock
+	python3 scripts/check_vt_share.py $(CHECKED_RESULTS)/6_final.def
+	python3 scripts/check_instances.py $(FLOW_RESULTS)/3_place.def $(CHECKED_RESULTS)/6_final.def
+	python3 scripts/clock_report.py --netlist $(CHECKED_RESULTS)/6_final.v --spef $(CHECKED_RESULTS)/6_final.spef \
+		--sdc constraints/func.sdc --work $(CHECKS_DIR)/static/clock
 
 # Scan shift through every chain, and the idle-power ratio, on the routed netlist
 CHECKS_DIR = build/checks
 .PHONY: scan-check power-check
 scan-check:
-	python3 scripts/scan_shift.py --simulator '$(NETSIM)' --netlist $(FINAL_RESULTS)/6_final.v \
+	python3 scripts/scan_shift.py --simulator '$(NETSIM)' --netlist $(CHECKED_RESULTS)/6_final.v \
 		--chains $(FLOW_RESULTS)/scan_chains.txt --build $(CHECKS_DIR)/scan
+POWER_DESIGN ?= design.json
 power-check:
-	python3 scripts/idle_power.py --simulator '$(NETSIM)' --netlist $(FINAL_RESULTS)/6_final.v \
-		--sdc $(FINAL_RESULTS)/6_final.sdc --spef $(FINAL_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
+	python3 scripts/idle_power.py --simulator '$(NETSIM)' --design $(POWER_DESIGN) --netlist $(CHECKED_RESULTS)/6_final.v \
+		--sdc $(CHECKED_RESULTS)/6_final.sdc --spef $(CHECKED_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
 
-# Whole sign-off from a clean checkout: the block to its final GDS, the sign-off command and the own checks.
-# SIGNOFF_ARGS takes --release and --record.
+# Whole sign-off from a clean checkout: the 1.0 block to its final GDS, ECO 1 on it, the sign-off command
+# on both, and the own checks. SIGNOFF_ARGS takes --release and --record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco1 eco1-synth eco1-handoff
 	status=0; \
 	signoff run signoff/occlusion_blender.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender || status=1; \
+	signoff run signoff/occlusion_blender_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco1 \
+		|| status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
 		arith-check views-check || status=1; \
+	$(MAKE) --no-print-directory -k eco1-cases-check eco1-equiv eco1-checks || status=1; \
 	exit $$status

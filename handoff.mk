@@ -91,8 +91,10 @@ $(HANDOFF_NAME).v $(HANDOFF_NAME)_physical.v &: $(HANDOFF_DB) flow/handoff/netli
 		PHYSICAL_FILE=$(HANDOFF_NAME)_physical.v $(PNR) flow/handoff/netlists.tcl
 
 # Copy the views that integration reads into the committed folder
+VIEWS_COMMITTED ?= views
 views: $(HANDOFF_VIEWS)
-	cp $^ views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
 
 # Checks of the views against the layout, the RTL and the documents
 VIEWS_DIR ?= $(HANDOFF_DIR)

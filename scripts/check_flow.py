@@ -13,6 +13,7 @@ STAGES = [
     ("global route", "5_1_grt.json", "globalroute"),
     ("finish", "6_report.json", "finish"),
     ("eco", "6_report.json", "finish"),
+    ("eco1", "6_report.json", "finish"),
 ]
 
 
@@ -76,16 +77,17 @@ def main():
                     failures.append(f"{errors} router violations and flow_router_drc is not pending")
 
     # Hold the ECO's routing to no violation, or to no change
-    if args.stage == "eco":
-        log = logs / "6_0_eco.log"
+    if args.stage in ("eco", "eco1"):
+        log = logs / f"6_0_{args.stage}.log"
         if not log.exists():
-            failures.append("6_0_eco.log is missing")
+            failures.append(f"{log.name} is missing")
         else:
             text = log.read_text(errors="replace")
-            rounds = [int(count) for count in re.findall(r"detailed routing ended with (\d+) violations", text)]
-            unchanged = "eco: nothing missed the margins" in text
+            rounds = [int(count) for count in
+                      re.findall(rf"^{args.stage}: .*detailed routing ended with (\d+) violations", text, re.M)]
+            unchanged = args.stage == "eco" and "eco: nothing missed the margins" in text
             if not rounds and not unchanged:
-                failures.append("6_0_eco.log shows neither a routed round nor an unchanged block")
+                failures.append(f"{log.name} shows neither a routed round nor an unchanged block")
             elif rounds:
                 verdict = "ok" if rounds[-1] == 0 else "FAIL"
                 print(f"check_flow: ECO router violations {rounds[-1]} after {len(rounds)} rounds: {verdict}")

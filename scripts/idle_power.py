@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--limit", default=14.0, type=float, help="largest idle share of busy power, in percent")
     parser.add_argument("--simulator", default="", help="command with {files}, {top} and {build}, plusargs follow")
     parser.add_argument("--threads", default=3, type=int)
+    parser.add_argument("--design", default=Path("design.json"), type=Path, help="design description with the bench")
     arguments = parser.parse_args()
     start = time.time()
     for path in (arguments.netlist, arguments.sdc, arguments.spef):
@@ -91,9 +92,12 @@ def main():
     models = [cells_file, *netsim.hand_models()]
     _, instances = netsim.parse_netlist(arguments.netlist)
     netsim.check_models({master for master, _ in instances.values()}, netsim.module_outputs(models))
-    bench_files = json.loads(Path("design.json").read_text())["bench"]["files"]
-    files = [*models, arguments.netlist, *bench_files, POWER_FOLDER / "power_tb.sv"]
-    plusargs = ["+test=workload", "+period_ns=0.709"]
+    bench = json.loads(arguments.design.read_text())["bench"]
+    files = [*models, arguments.netlist, *bench["files"], POWER_FOLDER / "power_tb.sv"]
+    workload = [run.split() for run in bench["plusargs"] if "+test=workload" in run.split()]
+    if len(workload) != 1:
+        netsim.fail(f"{arguments.design} has {len(workload)} workload runs, expected one")
+    plusargs = [*workload[0], "+period_ns=0.709"]
 
     # Run the whole workload once for its verdict and its window figures
     print("power: running the workload on the netlist", flush=True)

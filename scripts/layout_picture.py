@@ -1,12 +1,13 @@
 # Layout picture from a DEF, cells coloured by unit
 #
-# Run with: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd out=FILE.png [-rd width=800]
+# Run with: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd out=FILE.png [-rd width=800] [-rd mark=REGEX]
 
 import re
 
 import pya
 
 UNITS = [
+    ("ECO 1 cells", r"^eco1_", 0xe377c2),
     ("lane 0", r"^g_lane\\?\[0\\?\]", 0x1f77b4),
     ("lane 1", r"^g_lane\\?\[1\\?\]", 0x2ca02c),
     ("line and rendered buffers", r"^u_(linebuf|rndbuf)", 0x9467bd),
@@ -36,6 +37,7 @@ for lef in lefs:
 def_file = globals().get("def")
 out_file = globals().get("out")
 width = int(globals().get("width", "800"))
+mark = globals().get("mark")
 if not def_file or not out_file:
     raise SystemExit("layout_picture: give -rd def=FILE -rd out=FILE.png")
 
@@ -88,6 +90,18 @@ for name, master, x, y, orient in components:
             break
 top.shapes(outline_layer).insert(pya.DBox(*die))
 
+# Frame the cells that the mark names, which are too few to see at this scale
+mark_layer = layout.layer(102, 0)
+if mark:
+    marked = pya.DBox()
+    for name, master, x, y, orient in components:
+        if re.search(mark, name) and master in sizes:
+            marked += pya.DBox(x, y, x + sizes[master][0], y + sizes[master][1])
+    if marked.empty():
+        raise SystemExit(f"layout_picture: no cell matches the mark {mark}")
+    top.shapes(mark_layer).insert(marked.enlarged(3, 3))
+    print(f"layout_picture: marked {marked.left:.1f} to {marked.right:.1f} um by {marked.bottom:.1f} to {marked.top:.1f} um")
+
 # Render with one colour a unit
 view = pya.LayoutView()
 view.show_layout(layout, False)
@@ -101,11 +115,12 @@ for index, (label, _, colour) in enumerate(UNITS):
     properties.dither_pattern = 0
     properties.name = label
     view.insert_layer(view.end_layers(), properties)
-for source, colour, pattern in (("100/0", 0x303030, 5), ("101/0", 0x000000, 1)):
+for source, colour, pattern in (("100/0", 0x303030, 5), ("101/0", 0x000000, 1), ("102/0", 0xe377c2, 1)):
     properties = pya.LayerPropertiesNode()
     properties.source = source
     properties.fill_color = colour
-    properties.frame_color = 0x000000
+    properties.frame_color = colour if source == "102/0" else 0x000000
+    properties.width = 3 if source == "102/0" else 1
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
