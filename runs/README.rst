@@ -32,6 +32,7 @@ F1    C8 with the ECO stage                   ECO           +19.3    0        +1
 C9    C8 without the GPL target               finish        +15.2    0        +9.4    0         0     13,505
 C13   HB delay cells, buffers at every input  finish        +19.0    0        +9.9    0         0     13,434
 F2    C13, M7 pads at 7 widths, SRAM straps   ECO           +23.6    0        +14.1   0         0     13,597
+E1    ECO 1 on F2: 44 cells, 76 nets          ECO 1         +23.7    0        +14.1   n/a       0     13,601
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
@@ -40,7 +41,9 @@ changing and were not committed; R1 and R2 are made by ``make gds`` from the com
 change. The C runs are trials of the closure work on the frozen RTL, each ``make gds`` with one or two
 changes, kept only as their records describe. F1 and F2 went on through ``make final``, the ECO stage,
 and a whole sign-off run. F2 is the final layout, made by ``make final`` from the release commit. For
-the ECO stage's rows, WNS and hold are the stage's own timing on extracted wires.
+the ECO stage's rows, WNS and hold are the stage's own timing on extracted wires. E1 is the layout of
+release 1.1, ECO 1 made by ``make eco1`` on the routed database of F2; it routes incrementally, so it
+has no overflow figure of its own.
 
 RTL freeze
 ==========
@@ -62,5 +65,7 @@ Records
 * ``eco.rst``: the ECO stage on the routed block.
 * ``views.rst``: the hand-off views and their agreement with the block's own timing.
 * ``faults.rst``: the faults planted in the project's own checks.
-* ``bench.rst``: the gap schedule that the sign-off bench build did not follow, and the one-lane build.
+* ``bench.rst``: the gap schedule that the sign-off bench build did not follow, the one-lane build, and
+  the stripe that takes the row count past 2,048.
+* ``eco1.rst`` and ``eco1_cases.rst``: ECO 1 on the routed 1.0 database, and its cases.
 * ``signoff.rst``: the whole sign-off runs, first of R2 and then of the final layout.
