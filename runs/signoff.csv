@@ -17,3 +17,21 @@ occlusion_blender,setup_slack_ns,0.027651
 occlusion_blender,synth_cells,76849
 occlusion_blender,timed_endpoints,62804
 occlusion_blender,wire_length_um,545452
+occlusion_blender_eco1,bench_busy_end_ns,919.218
+occlusion_blender_eco1,bench_busy_start_ns,269.774
+occlusion_blender_eco1,bench_idle_end_ns,2099.7
+occlusion_blender_eco1,bench_idle_start_ns,965.304
+occlusion_blender_eco1,bench_latency_cycles,21
+occlusion_blender_eco1,bench_pixels_per_lane_cycle,1
+occlusion_blender_eco1,cell_area_um2,13526.1
+occlusion_blender_eco1,core_area_um2,31886.5
+occlusion_blender_eco1,die_area_um2,33804
+occlusion_blender_eco1,excepted_endpoints,0
+occlusion_blender_eco1,exceptions,2
+occlusion_blender_eco1,hold_slack_ns,0.01402
+occlusion_blender_eco1,period_ns,0.709
+occlusion_blender_eco1,power_mw,125.949
+occlusion_blender_eco1,setup_slack_ns,0.027651
+occlusion_blender_eco1,synth_cells,76779
+occlusion_blender_eco1,timed_endpoints,62804
+occlusion_blender_eco1,wire_length_um,545616
