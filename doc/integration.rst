@@ -10,10 +10,17 @@ and feed it two clocks, two resets and one supply pair. What the block computes 
 and registers do are described in *Occlusion Blender Specification* and *Occlusion Blender
 Interface*.
 
-Every figure below names the run it comes from. Run F2 is the final layout, written by the flow's
-ECO stage, and the views in ``views/`` were made from it. Sign-off figures come from the whole
-sign-off run on F2. Figures that rest on the SRAMs' timing and power views, which exist at the
+Every figure below names the run it comes from. Run F2 is the final layout of release 1.0, written
+by the flow's ECO stage, and the views in ``views/`` were made from it. Sign-off figures come from the
+whole sign-off run on F2. Figures that rest on the SRAMs' timing and power views, which exist at the
 typical corner only, are marked as estimates.
+
+Release 1.1 adds ECO 1, which makes a camera depth of 65,535 invalid (*Occlusion Blender
+Specification*, section Confidence). Its layout, run E1, is F2 with 44 more cells and 76 rerouted
+nets, and its views are in ``views/eco1/``. For release 1.1, read those views in place of the ones in
+``views/``. The outline, pins, supply straps, clock tree, constraints and every figure below are the
+same in E1 as in F2, except that the models' tables of the stream data inputs and the scan ports
+move by up to 0.84 ps and the cell area grows by 3.94 um2 (*ECO 1*, in ``runs/eco1.rst``).
 
 
 Outline and orientation
