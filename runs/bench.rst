@@ -148,7 +148,7 @@ Mutant check
 Run                                                              All modules      Control          Survivors
 ===============================================================  ===============  ===============  =========
 mutant check on commit 73e043c                                   30 of 30 (100%)  19 of 20 (95%)   1 (110)
-mutant check on the working tree of 2026-12-22, commit <commit>  30 of 30 (100%)  20 of 20 (100%)  none
+mutant check on commit 53a0edb                                   30 of 30 (100%)  20 of 20 (100%)  none
 ===============================================================  ===============  ===============  =========
 
 Both runs used ``--only mutants --out build/bench_a/mutants`` and drew the same mutants. In the second,
@@ -157,6 +157,8 @@ mutant 110 was caught by the stripes run. The draw depends on more than the sour
 20 of 20, and the run below did not draw the row mutant either.
 
 The checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of the sign-off command then
-passed together on the working tree of 2026-12-22 (commit <commit>), with 531 of 531 lines and 171 of
-171 branches covered and 30 of 30 and 20 of 20 mutants caught. The netlist simulations of the sign-off
-command were not run. They repeat the stripes run, which is now five times as long in cycles.
+passed together on commit 53a0edb, with 531 of 531 lines and 171 of 171 branches covered and 30 of 30
+and 20 of 20 mutants caught. The release run of commit 5b01905 (*Whole sign-off runs*), whose out
+folder is the one of ``make signoff``, also caught 30 of 30 and 20 of 20, the row mutant among them as mutant 110 (caught by the stripes
+run), and its netlist simulations,
+which repeat the stripes run, passed 24 of 24 items in both configurations.

@@ -2,6 +2,18 @@
 Whole sign-off runs
 ===================
 
+Release 1.1, run E1
+===================
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 5b01905, with an empty build folder,
+rebuilt the layout of F2 and, from it, the layout of ECO 1 (run E1), both bit for bit, and ran the
+release run of each configuration. Both ended in SIGNOFF PASS with nothing open: the 1.0
+configuration on F2 with 31 checks and 15 of 15 faults, as before, and the ECO's configuration on E1
+with 32 checks, its frozen start, its bounds and its 3 faults. Every own check of both layouts passed
+in the same run. Between F2 and E1 no sign-off figure moved but those of the change: 44 cells added,
+76 nets rerouted, 164 um more signal wire and 0.01 mW more power. *ECO 1* (``eco1.rst``) gives the
+figures and the lines of the reports.
+
 Final layout, run F2
 ====================
 
