@@ -15,13 +15,16 @@ NETLIST ?= $(if $(EQUIV_FOUND),$(firstword $(shell ls -t $(EQUIV_FOUND))))
 # Stages of a second synthesis run, which guide the search. It gives the same netlist as make synth.
 EQUIV_STAGES = $(EQUIV_DIR)/synthesis/stages
 EQUIV_DESIGN ?= design.json
+# Words that the synthesis script takes between the lane count and the sources (release 1.2: its activity)
+EQUIV_SYNTH_ARGS ?=
 EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 
-$(EQUIV_STAGES)/hints.lec: $(EQUIV_RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/equiv/stages.tcl
+$(EQUIV_STAGES)/hints.lec: $(EQUIV_RTL) $(EQUIV_SYNTH_ARGS) constraints/func.sdc $(SYNTH_SCRIPT) tools/equiv/stages.tcl
 	rm -rf $(EQUIV_DIR)/synthesis
 	mkdir -p $(EQUIV_DIR)/synthesis
 	@echo "equiv: synthesizing again to keep the stages"
-	EQUIV_THREADS=$(EQUIV_THREADS) $(SYNTH) tools/equiv/stages.tcl $(EQUIV_DIR)/synthesis $(LANES) $(EQUIV_RTL) \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SYNTH_SCRIPT=$(SYNTH_SCRIPT) $(SYNTH) tools/equiv/stages.tcl $(EQUIV_DIR)/synthesis \
+		$(LANES) $(EQUIV_SYNTH_ARGS) $(EQUIV_RTL) \
 		> $(EQUIV_DIR)/synthesis/synth.log 2>&1 || (tail -20 $(EQUIV_DIR)/synthesis/synth.log; exit 1)
 
 .PHONY: equiv

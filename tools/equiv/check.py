@@ -176,8 +176,18 @@ def main():
         if count:
             say(f"reference: {count} '{kind}' findings, held to golden_x: free")
 
-    # Write the job
+    # Write the job, with the keys that the hints ask for (clock gates proved as enables, say)
     clocks = [clock["port"] for clock in design["clocks"]]
+    needs = []
+    for line in (hints / "hints.lec").read_text().splitlines():
+        asked = re.match(r"#\s*the job needs (.+)$", line)
+        if asked:
+            for key in asked.group(1).split(","):
+                if not re.fullmatch(r"\s*\w+: \w+\s*", key):
+                    fail(f"unreadable key '{key}' asked for by the hints")
+                needs.append(key.strip())
+    if needs:
+        say(f"the hints ask for {', '.join(needs)}")
     fields = {
         "golden": golden.relative_to(work),
         "netlist": netlist.relative_to(work),
@@ -185,6 +195,7 @@ def main():
         "libraries": ", ".join(f"'{path}'" for path in library_paths),
         "clocks": ", ".join(f"'{clock}'" for clock in clocks),
         "constants": "constants: {scan_en: 0}" if scanned else "",
+        "needs": "\n".join(needs),
         "hints": hints.relative_to(work),
         "threads": args.threads,
         "wall": args.wall,
