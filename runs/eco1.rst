@@ -92,13 +92,13 @@ figures:
 =================  =====  =====================================================================  ========
 Figure             Bound  Reason                                                                 Run E1
 =================  =====  =====================================================================  ========
-``cells_added``    73     the 41 cells of the resynthesized cones, and one timing repair         44
-                          buffer in front of each of the 32 registers
+``cells_added``    44     the 22 cells that ``flow/eco1.tcl`` adds for each pixel; it has no     44
+                          repair step, so it adds no buffer
 ``cells_removed``  0      the new next state is the old data ANDed with a term of the old        0
                           data nets, so no 1.0 cell has to go
 ``cells_moved``    0      every 1.0 cell keeps its place                                         0
-``nets_rerouted``  105    one new net for each added cell (73 at most), and the 32 data nets     76
-                          whose loads change
+``nets_rerouted``  76     one new net for each added cell, and the 32 data nets whose loads      76
+                          change
 =================  =====  =====================================================================  ========
 
 The ECO adds three cells more than resynthesis. It keeps the 32 head multiplexers of 1.0 (``AO32x1``)
@@ -178,8 +178,10 @@ Not run or left open
 ====================
 
 * ``flow/eco1.tcl`` has no repair step. It stops when an endpoint falls under the margins of the
-  1.0 timing ECO stage, which ECO 1 did not cause. A later change that misses them needs repair
-  added to the script, and the bound on ``cells_added`` allows one buffer a register for it.
+  1.0 timing ECO stage, which ECO 1 did not cause. The bounds on ``cells_added`` (44) and
+  ``nets_rerouted`` (76) are what the script adds and routes, so a change that needs repair must
+  add it to the script and widen both bounds with their reason. Up to release 1.1 the bounds were
+  73 and 105, which allowed one repair buffer a register that the script could not add.
 * The sign-off command's ``rtl`` check is not a full proof, as on 1.0: 2,311 of its 48,795 compare
   points, in the lanes' tap multipliers, rest on 20,000 random cycles. ``make eco1-equiv`` proves the
   same netlist equal to the patched RTL in full.

@@ -16,13 +16,14 @@ figure = "core_height_um"
 min = 145.8
 max = 145.8
 
-# Bounds of the change, from the patched RTL's resynthesis (run record ECO 1). Its netlist grows the
-# fan-in of the 32 changed depth registers by 41 cells and 41 nets.
+# Bounds of the change, from what flow/eco1.tcl adds (run record ECO 1). For each of the two pixels it
+# adds five AND4x1 that detect 65,535, one INVx2 and an AND2x2 in front of each of the 16 registers.
+# It has no repair step: where an endpoint falls under the margins it stops, and adds nothing.
 
-# The 41 cells, and one timing repair buffer in front of each of the 32 registers
+# The 22 cells of each pixel
 [[goal]]
 figure = "cells_added"
-max = 73
+max = 44
 
 # The new next state is the old data ANDed with a term of the old data nets, so no 1.0 cell has to go
 [[goal]]
@@ -35,10 +36,10 @@ figure = "cells_moved"
 min = 0
 max = 0
 
-# One new net for each added cell, and the 32 data nets whose loads change
+# The 44 new nets, one for each added cell, and the 32 data nets whose loads change
 [[goal]]
 figure = "nets_rerouted"
-max = 105
+max = 76
 
 [files]
 synth = "build/eco1/synth/occlusion_blender.v"
