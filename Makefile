@@ -68,6 +68,9 @@ include handoff.mk
 # ECO 1 on the final layout
 include eco1.mk
 
+# Release 1.2, the low-power implementation
+include lp.mk
+
 .PHONY: final
 final: gds
 	$(MAKE) --no-print-directory eco

@@ -112,10 +112,29 @@ foreach entry $::sram_clocks {
 estimate_parasitics -placement
 
 # Delay the register-file clock at its root until its registers are clocked with the core's. Every table
-# value crosses from csr_clk to clk, and the tree builder balances each clock on its own.
+# value crosses from csr_clk to clk, and the tree builder balances each clock on its own. Where the
+# settings copy sits behind clock gates of its own (release 1.2), CTS_CSR_REFERENCE names its registers,
+# and their mean stands for the core's.
+proc reference_arrival {} {
+    if {![info exists ::env(CTS_CSR_REFERENCE)] || $::env(CTS_CSR_REFERENCE) eq ""} {
+        return [mean_clock_arrival clk slow]
+    }
+    set total 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [string match $::env(CTS_CSR_REFERENCE) [$inst getName]]} {
+            set total [expr {$total + [rise_arrival "[$inst getName]/CLK"]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "cts: no registers match CTS_CSR_REFERENCE $::env(CTS_CSR_REFERENCE)"
+    }
+    return [expr {$total / $count}]
+}
 set csr_port_net [[[ord::get_db_block] findBTerm csr_clk] getNet]
 for {set added 0} {$added <= 24} {incr added} {
-    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival csr_clk slow]}]
+    set gap [expr {[reference_arrival] - [mean_clock_arrival csr_clk slow]}]
     puts [format "cts: csr_clk registers %.1f ps before clk with %d delay buffers" $gap $added]
     if {$gap < 10} {
         break

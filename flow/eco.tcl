@@ -1,8 +1,10 @@
 # Timing ECO on the routed block
 
-# The hold margin leaves 10 ps at sign-off, which has read about 2 ps below this timing, and 2 ps to spare
+# The hold margin leaves 10 ps at sign-off, which has read about 2 ps below this timing, and 2 ps to spare.
+# Release 1.2 sets its own through ECO_HOLD_MARGIN (runs/lp.rst).
 set setup_margin 10
-set hold_margin 14
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 14}]
+set hold_options [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}]
 
 # Extract the wires once for each corner, and time each corner with its own SPEF
 proc read_parasitics {stage} {
@@ -90,6 +92,11 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 
+# Take a variant's own settings for the repair (release 1.2), if it names any
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+    source $::env(ECO_HOOK)
+}
+
 # Give the mean rising clock arrival at a set of register clock pins at the slow corner, midway between
 # early and late
 proc mean_arrival {pins} {
@@ -176,7 +183,8 @@ if {!$misses} {
         set passes [expr {$round > 1 ? {-max_passes 1} : {}}]
         global_route -start_incremental
         repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -max_utilization $utilization_cap \
-            -sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$passes -verbose
+            -sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$passes \
+            {*}$hold_options -verbose
 
         # Find the new and resized cells
         set changed {}

@@ -1,0 +1,31 @@
+# Occlusion blender layout settings for low power
+
+# Start from the settings of the 1.0 flow, which does not read this file
+include flow/config.mk
+
+# The low-power synthesis of the patched RTL
+export SYNTH_NETLIST_FILES = build/lp/synth/occlusion_blender.v
+
+# Swap the scan flops as 1.0 does, and give the clock gates that synthesis adds the scan enable
+export POST_FLOORPLAN_TCL = flow/lp/scan_swap.tcl
+
+# Hold margin of the flow's repair. Sign-off read the flow's hold within about 2 ps at both corners on
+# the 1.0 and 1.1 layouts, so 4 ps holds sign-off's hold, which carries the 8 ps uncertainty, above zero
+# without the 6 ps more that 1.0 paid in hold buffers (runs/lp.rst).
+export HOLD_SLACK_MARGIN = 4
+
+# Price the workload's power at placement, the tree and global routing, and repair only the hold ends
+# that miss (flow/lp/tool_hook.tcl, in the tool's own terms where it has them)
+export PRE_GLOBAL_PLACE_TCL = flow/lp/tool_hook.tcl
+export PRE_CTS_TCL = flow/lp/cts_prepare.tcl
+export POST_CTS_TCL = flow/lp/cts_finish.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/lp/tool_hook.tcl
+
+# Balance csr_clk against the settings copy, the registers that every table value crosses into. Behind
+# its own clock gates the copy is clocked some 20 ps after the core's mean, and balanced against that
+# mean csr_clk came out 23.6 ps early after routing, which cost 898 hold buffers on the crossings.
+export CTS_CSR_REFERENCE = u_settings_copy.*
+
+# Clock tree: the leaves' slew aim, which LP_CTS_OPTIONS sets in the tool's own terms. A looser aim
+# gives fewer and smaller leaf buffers (runs/lp.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} $(LP_CTS_OPTIONS)
