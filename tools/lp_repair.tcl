@@ -2,8 +2,13 @@
 
 # Have placement and repairs price the power of the workload's port activity. The setting ends with
 # each session, so every step that places or repairs sources this file.
-if {[info exists ::env(LP_POWER_TEST)] && $::env(LP_POWER_TEST) ne ""} {
-    set_power_test -input_vcd $::env(LP_POWER_TEST) -scope port_tb/bench/dut
+if {[info exists ::env(LOWPOWER_POWER_TEST)] && $::env(LOWPOWER_POWER_TEST) ne ""} {
+    set_power_test -input_vcd $::env(LOWPOWER_POWER_TEST) -scope port_tb/bench/dut
+}
+
+# Price power and spare slack as LOWPOWER_PRICES says
+if {[info exists ::env(LOWPOWER_PRICES)] && $::env(LOWPOWER_PRICES) ne ""} {
+    set_opt_config {*}$::env(LOWPOWER_PRICES)
 }
 
 # Pad only the ends that miss the hold margin. The repair otherwise goes on padding ends that meet it

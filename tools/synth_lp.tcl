@@ -26,10 +26,11 @@ read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $kit/lef/fakeram_256x64.lef
 read_lef $kit/lef/fakeram7_256x32.lef
 
-# Bar the cells that the layout bars, and DFFHQx4, which has no scan twin. Of the clock gates only the
-# LVT ICGx2 may be used, as a gate and never as logic.
+# Bar the cells that the layout bars, DFFHQx4, which has no scan twin, and the SLVT flops, whose clock
+# pins draw half as much again as LVT ones. Of the clock gates only the LVT ICGx2 may be used, as a gate
+# and never as logic.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx1_* ICGx2p* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx2_ASAP7_75t_SL
-    DFFHQx4_ASAP7_75t_*}
+    DFFHQx4_ASAP7_75t_* DFFHQN*_ASAP7_75t_SL}
 
 # Store every register with its own polarity, and keep every register of the source, for the checks
 # that pair registers by name. The register policy stays free, because under keep no enable of a kept
@@ -51,9 +52,9 @@ read_rtl -top occlusion_blender -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 read_activity -scope port_tb/bench/dut -clock clk $activity
 
-# 1% of power is worth 0.3% of area. A weight of 1 missed the clock by 46 ps more by the estimate and tripled
-# the negative slack, for 0.2 mW less by the estimate (runs/lp.rst).
-synthesize -power 0.3
+# 1% of power is worth 1% of area. With every register kept this also timed best by the estimate:
+# the clock missed by 95 ps before layout, against 115 ps at 0.6 and 191 ps at 0.3 (runs/lp.rst).
+synthesize -power 1
 report_results -power
 
 # Write the netlist and reports

@@ -14,10 +14,12 @@ NETSIM = poppy sim -f {files} --top {top} --threads 1 --build-threads 2 --cache 
 # Synthesis of release 1.2, the low-power implementation
 LP_SYNTH_SCRIPT = tools/synth_lp.tcl
 
-# Layout of release 1.2: placement and repairs price the power of the workload's port activity, hold
-# repair pads only the ends that miss, and the clock tree's leaves aim at a slew of 0.9/0.6 times the
-# libraries' pace
-LP_PNR_ENV = LP_POWER_TEST=$(abspath $(LP_ACTIVITY)) LP_REPAIR_HOOK=tools/lp_repair.tcl \
-	LP_CTS_OPTIONS='-load_ratio $(LP_CTS_LOAD_RATIO)'
+# Layout of release 1.2: placement and repairs price the power of the workload's port activity, at 30%
+# of area for 1% of power since the outline is fixed, and give spare setup slack to it; hold repair pads
+# only the ends that miss; the clock tree's leaves aim at a slew of 0.9/0.6 times the libraries' pace;
+# no net fans out to over 100 loads, which the scan enable tree's check asks
+LP_PNR_ENV = LOWPOWER_POWER_TEST=$(abspath $(LP_ACTIVITY)) LOWPOWER_TOOL_HOOK=tools/lp_repair.tcl \
+	LOWPOWER_TREE_OPTIONS='-load_ratio $(LP_CTS_LOAD_RATIO)' LOWPOWER_PRICES='$(LP_PRICES)'
 LP_CTS_LOAD_RATIO ?= 0.9
+LP_PRICES ?= -spend_slack 1 -area_per_power 30 -default_max_fanout 100
 LP_ECO_HOLD_ARGS = -hold_missed_only
