@@ -69,7 +69,7 @@ lp-gds: lp-route
 # The timing ECO stage of 1.0 on the routed block, with the hold margin of 1.2
 $(LP_FINAL)/6_1_fill.odb: $(LP_RESULTS)/6_final.odb flow/eco.tcl constraints/func.sdc
 	$(LP_ECO_FLOW) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$< \
-		ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) ECO_HOLD_ARGS=$(LP_ECO_HOLD_ARGS) ECO_HOOK=flow/lp/tool_hook.tcl OPENROAD_CMD='$(PNR) -no_init -threads $(ECO_THREADS)'
+		ECO_HOLD_MARGIN=$(LP_ECO_HOLD_MARGIN) ECO_HOLD_ARGS=$(LP_ECO_HOLD_ARGS) ECO_HOOK=flow/lp/eco_hook.tcl OPENROAD_CMD='$(PNR) -no_init -threads $(ECO_THREADS)'
 
 $(LP_FINAL)/6_final.gds: $(LP_FINAL)/6_1_fill.odb
 	cp $(LP_FINAL)/6_1_fill.sdc $(LP_FINAL)/6_final.sdc
@@ -137,10 +137,17 @@ lp-hold-buffers:
 	LIB_FILES="$(call handoff_libs,ss)" DB_FILE=$(LP_FINAL)/6_final.odb SDC_FILE=$(LP_FINAL)/6_final.sdc \
 		SPEF_FILE=$(LP_FINAL)/6_final.spef $(PNR) scripts/hold_buffers.tcl
 
+# Drop-in: the abstract of 1.2 has the outline and every pin, supplies included, of that of 1.1. The
+# committed abstract is checked, which the sign-off run holds equal to the one built from the layout.
+LP_DROPIN_LEF ?= views/lp/occlusion_blender.lef
+.PHONY: lp-dropin-check
+lp-dropin-check:
+	python3 scripts/check_dropin.py views/eco1/occlusion_blender.lef $(LP_DROPIN_LEF)
+
 lp-checks:
 	$(MAKE) --no-print-directory -k lp-check-floorplan LP_PLACED_DEF=$(LP_FINAL)/6_final.def
 	$(MAKE) --no-print-directory -k lp-flow-check lp-equiv lp-check-static lp-scan-check lp-power-check lp-xcheck \
-		lp-views-check
+		lp-views-check lp-dropin-check
 
 # Layout picture of release 1.2
 .PHONY: lp-picture
@@ -162,3 +169,11 @@ lp-stage-power: $(ECO1_DIR)/design.json
 		|| (tail -5 $(LP_STAGE_DIR)/views.log; exit 1)
 	python3 scripts/idle_power.py --simulator '$(NETSIM)' --design $(ECO1_DIR)/design.json --netlist $(LP_STAGE_DIR)/stage.v \
 		--sdc $(LP_STAGE_DIR)/stage.sdc --spef $(LP_STAGE_DIR)/stage.spef --build $(LP_STAGE_DIR)/power
+
+# The part of CI for release 1.2: its flow, the flow gate, the proof and the drop-in check
+.PHONY: lp-ci
+lp-ci:
+	$(MAKE) --no-print-directory lp
+	$(MAKE) --no-print-directory lp-flow-check
+	$(MAKE) --no-print-directory lp-equiv
+	$(MAKE) --no-print-directory lp-dropin-check

@@ -82,3 +82,10 @@ built = "build/lp/handoff/occlusion_blender_*.lib"
 committed = "views/lp/occlusion_blender_*.sdc"
 built = "build/lp/handoff/occlusion_blender_*.sdc"
 
+
+# Planted fault in the drop-in check of the abstract
+[[fault]]
+name = "lp_pin_moved"
+build = "python3 tests/faults/lef_pin_moved.py"
+command = "make lp-dropin-check"
+says = "check_dropin: FAIL: pin out_tvalid has other shapes or layers"

@@ -96,11 +96,20 @@ foreach port [all_outputs] {
         lappend outputs $port
     }
 }
+
+# Enables of clock gates end port paths too, but a gate is no register: count them apart
+set port_gates 0
 foreach pin [sta::get_fanout -from $inputs -endpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-        puts $record "port input [get_full_name [$pin instance]]"
+    if {[$pin is_top_level_port]} {
+        continue
     }
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+        incr port_gates
+        continue
+    }
+    puts $record "port input [get_full_name [$pin instance]]"
 }
+puts "clock_arrivals: $port_gates clock gate enables on input port paths, which are no registers"
 foreach pin [sta::get_fanin -to $outputs -startpoints_only -flat] {
     if {![$pin is_top_level_port]} {
         puts $record "port output [get_full_name [$pin instance]]"
