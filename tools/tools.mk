@@ -17,9 +17,10 @@ LP_SYNTH_SCRIPT = tools/synth_lp.tcl
 # Layout of release 1.2: placement and repairs price the power of the workload's port activity, at 30%
 # of area for 1% of power since the outline is fixed, and give spare setup slack to it; hold repair pads
 # only the ends that miss; the clock tree's leaves aim at a slew of 0.9/0.6 times the libraries' pace;
-# no net fans out to over 100 loads, which the scan enable tree's check asks
+# no net fans out to over 100 loads, which the scan enable tree's check asks; every port keeps its own
+# buffer or tie at its pin, as 1.0 builds them
 LP_PNR_ENV = LOWPOWER_POWER_TEST=$(abspath $(LP_ACTIVITY)) LOWPOWER_TOOL_HOOK=tools/lp_repair.tcl \
 	LOWPOWER_TREE_OPTIONS='-load_ratio $(LP_CTS_LOAD_RATIO)' LOWPOWER_PRICES='$(LP_PRICES)'
 LP_CTS_LOAD_RATIO ?= 0.9
-LP_PRICES ?= -spend_slack 1 -area_per_power 30 -default_max_fanout 100
+LP_PRICES ?= -spend_slack 1 -area_per_power 30 -default_max_fanout 100 -keep_port_buffers 1
 LP_ECO_HOLD_ARGS = -hold_missed_only
