@@ -13,6 +13,9 @@ override export DONT_USE_CELLS += SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_SL
 # Swap the scan flops as 1.0 does, and give the clock gates that synthesis adds the scan enable
 export POST_FLOORPLAN_TCL = flow/lp/scan_swap.tcl
 
+# Place every signal pin where release 1.1 has it, in place of the pin placer of 1.0
+export FOOTPRINT_TCL = flow/lp/pins.tcl
+
 # Hold margin of the flow's repair. Sign-off read the flow's hold within about 2 ps at both corners on
 # the 1.0 and 1.1 layouts, so 4 ps holds sign-off's hold, which carries the 8 ps uncertainty, above zero
 # without the 6 ps more that 1.0 paid in hold buffers (runs/lp.rst).
