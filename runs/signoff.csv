@@ -35,3 +35,22 @@ occlusion_blender_eco1,setup_slack_ns,0.027651
 occlusion_blender_eco1,synth_cells,76779
 occlusion_blender_eco1,timed_endpoints,62804
 occlusion_blender_eco1,wire_length_um,545616
+occlusion_blender_lp,bench_busy_end_ns,919.218
+occlusion_blender_lp,bench_busy_start_ns,269.774
+occlusion_blender_lp,bench_idle_end_ns,2099.7
+occlusion_blender_lp,bench_idle_start_ns,965.304
+occlusion_blender_lp,bench_latency_cycles,21
+occlusion_blender_lp,bench_pixels_per_lane_cycle,1
+occlusion_blender_lp,cell_area_um2,13153.9
+occlusion_blender_lp,core_area_um2,31886.5
+occlusion_blender_lp,die_area_um2,33804
+occlusion_blender_lp,excepted_endpoints,0
+occlusion_blender_lp,exceptions,2
+occlusion_blender_lp,hold_slack_ns,0.003451
+occlusion_blender_lp,period_ns,0.709
+occlusion_blender_lp,power_mw,119.575
+occlusion_blender_lp,setup_slack_ns,0.015403
+occlusion_blender_lp,standard_cell_power_mw,48.7309
+occlusion_blender_lp,synth_cells,77252
+occlusion_blender_lp,timed_endpoints,63000
+occlusion_blender_lp,wire_length_um,534936
