@@ -22,6 +22,37 @@ nets, and its views are in ``views/eco1/``. For release 1.1, read those views in
 same in E1 as in F2, except that the models' tables of the stream data inputs and the scan ports
 move by up to 0.84 ps and the cell area grows by 3.94 um2 (*ECO 1*, in ``runs/eco1.rst``).
 
+Release 1.2 has the function of release 1.1, implemented again from synthesis for lower power. Its
+layout is run L1 and its views are in ``views/lp/``. For release 1.2, read those views in place of the
+others. The abstract is the drop-in of 1.1: the same outline, the same signal pins at the same places,
+layers and sizes, and the same supply straps, which ``make lp-dropin-check`` compares pin by pin. The
+outline, pin, reset and supply sections below hold for 1.2 as they stand. The figures of the clock and
+timing sections are those of 1.0, and the table below gives what moves in 1.2.
+
+What changes for the chip is timing and power. The Liberty models of 1.2 come from a new layout, so
+every arc moves, and the top must be timed again with them. At a load of 4 fF the largest changes
+against 1.1 are these (``scripts/views/compare_models.py``):
+
+=================================  ==========================  ==========================
+Arc                                SS                          FF
+=================================  ==========================  ==========================
+Clock tree path, ``clk``           178.6 to 272.6 ps           102.3 to 158.1 ps
+                                   (1.1: 167.6 to 266.0)       (1.1: 96.1 to 163.4)
+Clock tree path, ``csr_clk``       250.0 to 282.4 ps           141.4 to 159.4 ps
+                                   (1.1: 238.4 to 252.1)       (1.1: 139.6 to 148.1)
+Setup of an input                  -116.9 ps (``cam_tdata``)   -58.7 ps (``csr_arvalid``)
+Hold of an input                   +98.1 ps (``rnd_tdata``)    +48.5 ps (``rnd_tdata``)
+Clock to output                    +175.9 ps (``scan_out``)    +92.2 ps (``scan_out``)
+Minimum period, ``csr_clk``        -138.3 ps                   -74.2 ps
+Cell area                          20,749.76 to 20,377.56 um2  (every corner)
+=================================  ==========================  ==========================
+
+The clock tree path values are at a clock slew of 20 ps. The large clock-to-output change is on the
+scan outputs, whose last chain flops lie further from the pins in 1.2; in functional mode they still
+meet their 320 ps budget, and in shift they have 10 ns. Standard-cell power at the sustained workload
+falls from 55.10 mW to 48.73 mW (sign-off, TT), and idle standard-cell power from 4.94 mW to
+3.94 mW. The SRAM macros draw the same.
+
 
 Outline and orientation
 =======================

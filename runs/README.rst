@@ -33,6 +33,14 @@ C9    C8 without the GPL target               finish        +15.2    0        +9
 C13   HB delay cells, buffers at every input  finish        +19.0    0        +9.9    0         0     13,434
 F2    C13, M7 pads at 7 widths, SRAM straps   ECO           +23.6    0        +14.1   0         0     13,597
 E1    ECO 1 on F2: 44 cells, 76 nets          ECO 1         +23.7    0        +14.1   n/a       0     13,601
+P1    1.2: synthesis for power, clock gates   ECO           +17.5    0        +5.1    9         0     13,290
+P3    P1, csr_clk balance, hold on misses     ECO           +21.2    0        +4.2    10        0     13,066
+P3b   P3, clock leaves at 0.9/0.6 slew        ECO           +13.8    0        +4.2    8         0     13,010
+P5    kept registers, power-priced layout     ECO           +21.8    0        +4.1    0         0     13,138
+P8    P5, no SLVT flops or BUFx12, prices     ECO           +18.2    0        +4.1    0         0     13,177
+P11   P8, power at 30% of area, fan-out 100   ECO           +16.9    0        +4.1    5         0     13,322
+P15   P11, routing reserve 20%, port balance  ECO           +15.0    0        +4.1    0         0     13,321
+L1    P15, pins of 1.1, port buffers kept     ECO           +10.5    0        +4.1    0         0     13,230
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
@@ -43,7 +51,10 @@ changes, kept only as their records describe. F1 and F2 went on through ``make f
 and a whole sign-off run. F2 is the final layout, made by ``make final`` from the release commit. For
 the ECO stage's rows, WNS and hold are the stage's own timing on extracted wires. E1 is the layout of
 release 1.1, ECO 1 made by ``make eco1`` on the routed database of F2; it routes incrementally, so it
-has no overflow figure of its own.
+has no overflow figure of its own. The P runs are trials of release 1.2 on the patched RTL, each a
+whole ``make lp`` with the changes that ``lp.rst`` gives, and L1 is the layout of release 1.2, made by
+``make lp`` from the release commit. For them WNS and hold are the ECO stage's last timing, and the
+overflow is that of the flow's global route.
 
 RTL freeze
 ==========
@@ -58,6 +69,7 @@ Records
 =======
 
 * ``size.rst``: cell counts at one and two lanes, and the choice of two.
+* ``lp.rst``: release 1.2, the low-power implementation of 1.1, cause by cause.
 * ``placed_timing.rst``: the difference stage at the first placement, and timing at each stage since.
 * ``global_route.rst``: the routing overflow, its cause in the power grid, and the grid sized from the
   drop budget.
