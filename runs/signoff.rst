@@ -2,6 +2,30 @@
 Whole sign-off runs
 ===================
 
+Release 1.2, run L1
+===================
+
+The whole run of ``signoff run signoff/occlusion_blender_lp.toml --record`` on the layout of L1 (commit
+53864cb) ended in SIGNOFF PASS with 31 checks passed, antenna, levels and record not applicable, in
+about 20 minutes, and wrote the 1.2 rows of ``signoff.csv`` (commit a312fdf). It held the pins, their
+order and the outline, and the M8 and M9 straps, equal to the final DEF of 1.1 (``frozen``), met the
+goal of 49.5 mW with 48.73 mW of standard cells, and caught the planted fault of the drop-in check.
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit a312fdf, with an empty build folder,
+then rebuilt the layouts of F2, E1 and L1 bit for bit (DEF checksums 41af14e2, 03c3c5b3 and fc500959)
+and ran the release run of each configuration. All three ended in SIGNOFF PASS with nothing open: 1.0
+with 31 checks, 1.1 with 32 under its bounds of 44 added cells and 76 rerouted nets, and 1.2 with 32,
+its figures equal to the record. The whole make took 82 minutes, and every own check of the three
+layouts passed in it. *Release 1.2* (``lp.rst``) gives the figures beside those of 1.1.
+
+::
+
+   PASS  frozen       5 of 5 items passed, 255 s
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  power        4 of 4 items passed, 721 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 4 s
+   SIGNOFF PASS occlusion_blender_lp: 31 passed; not applicable: antenna, levels, record
+
 Release 1.1, run E1
 ===================
 
