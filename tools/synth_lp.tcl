@@ -49,7 +49,12 @@ set_layout_estimate -figures {leak_price 0.08}
 
 # Read the design and the workload's port activity
 read_rtl -top occlusion_blender -parameter LANES=$lanes {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Take another functional SDC from the environment, as the speed-grade study does
+set sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 read_activity -scope port_tb/bench/dut -clock clk $activity
 
 # 1% of power is worth 1% of area. With every register kept this also timed best by the estimate:
