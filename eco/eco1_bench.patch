@@ -1,24 +1,6 @@
 --- a/tb/occlusion_blender_tb.sv
 +++ b/tb/occlusion_blender_tb.sv
-@@ -1734,6 +1734,17 @@
-     join
-   endtask
- 
-+  // Play another case in the same run, once the one before has ended and left its flags checked
-+  task automatic run_next_case(input string name);
-+    streams_on = 0;
-+    cam_pos = 0;
-+    rnd_pos = 0;
-+    out_pos = 0;
-+    latency_count = 0;
-+    csr_write(STATUS, 32'hE);
-+    run_case(name);
-+  endtask
-+
-   task automatic test_workload();
-     int first_edge;
-     int last_edge;
-@@ -1990,7 +2001,7 @@
+@@ -2054,7 +2054,7 @@
      if (test_name != "workload" && test_name != "bubbles" && test_name != "gaps" && test_name != "backpressure" &&
          test_name != "stripes" && test_name != "flat_edge" && test_name != "framing" && test_name != "errors" &&
          test_name != "core_reset" && test_name != "csr_reset" && test_name != "registers" && test_name != "random" &&
@@ -27,7 +9,7 @@
        fail($sformatf("unknown test %s", test_name));
      main_ready = 1;
    end
-@@ -2052,11 +2063,17 @@
+@@ -2122,11 +2122,15 @@
  
    initial begin : run_plain
      wait (main_ready);
@@ -39,16 +21,14 @@
        check_final_status(status_known, status_expected);
 +
 +      // Carry the far-depth case in the flat_edge run, because sign-off allows twelve runs
-+      if (test_name == "flat_edge") begin
-+        run_next_case("far_depth");
-+        check_final_status(status_known, status_expected);
-+      end
++      if (test_name == "flat_edge" && extra_case == "")
++        extra_case = {case_root, "/far_depth"};
        end_run();
      end
    end
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
-@@ -37,6 +37,7 @@
+@@ -49,6 +49,7 @@
      "+test=bubbles +seed=1"
      "+test=backpressure +seed=3"
      "+test=random +seed=4"

@@ -162,3 +162,54 @@ and 20 of 20 mutants caught. The release run of commit 5b01905 (*Whole sign-off 
 folder is the one of ``make signoff``, also caught 30 of 30 and 20 of 20, the row mutant among them as mutant 110 (caught by the stripes
 run), and its netlist simulations,
 which repeat the stripes run, passed 24 of 24 items in both configurations.
+
+Output cycle and extra case folders
+===================================
+
+The backpressure run holds ``out_tready`` low while the first beat of each stripe falls due, and
+expects that beat valid in one exact cycle after its input. The cycle comes from the define
+``OCCLUSION_BLENDER_OUTPUT_CYCLE``, which is 21 at two lanes and 24 at one unless the bench defines of
+the design description set it, so a configuration with a deeper pipeline states its own.
+``LATENCY_LIMIT`` stays 24, the specification's limit. The run now fails on a beat that is valid
+before that cycle as well as on one that is not valid in it. ``tb/run_bench.sh`` builds with the bench
+defines of ``design.json``, or of the description that ``BENCH_DESIGN`` names, as the sign-off
+command does.
+
+A run can play one more case folder, named by ``+extra_case=FOLDER``, once its own test has ended.
+The register file is reset first, because every case counts from the reset values, the STATUS flags
+are cleared, and the stream, output and latency positions start again. The run's pace and
+``out_tready`` policy stay as its test left them, and the case goes through the same output, latency
+and STATUS checks. The test's own per-stripe actions (resets, errors, the CTRL.enable toggle) are not
+repeated, and the lockstep pace of the errors run, which stops on inputs of unequal length, becomes
+the steady pace for the extra case.
+
+=====================================================================  ========================================
+Run (commit of the new bench, on the 21-cycle RTL)                      Result
+=====================================================================  ========================================
+backpressure, define at 22, ``tb/run_bench.sh``                        fails: ``[442] FAIL: first output beat
+                                                                       0 of stripe 0 valid in cycle 21 after
+                                                                       its input, expected in cycle 22``
+backpressure, define at 22 through the design description's bench     fails, the same line
+defines, sign-off ``--only design,bench``
+backpressure, define at 21, ``tb/run_bench.sh`` and sign-off           passes, ``first beat of stripe 0 valid
+                                                                       in cycle 21 with out_tready low``
+backpressure, define at 20, ``tb/run_bench.sh``                        fails: ``not valid in cycle 20 after
+                                                                       its input with out_tready low``
+one lane (cycle 24 by default), five runs                              all pass
+every one of the 12 runs with each of the 8 case folders as extra      all 96 pass
+case
+bubbles with a copy of ``random_c`` whose beat 3 has byte 2 changed    fails: ``[2170] MISMATCH output beat 3
+                                                                       (stripe 0)``, then ``1 output
+                                                                       mismatches in extra case``
+=====================================================================  ========================================
+
+Both faults stand in the sign-off configuration of 1.0 as planted faults of the bench check
+(``tests/faults/bench_output_cycle.patch``, and ``tests/faults/bench_extra_case.patch`` with
+``tests/faults/case_byte.py``, which writes the changed copy), and ``--only faults`` caught both.
+
+The bench patch of ECO 1 now only adds the far-depth test and sets the flat_edge run's extra case to
+``far_depth``, in place of its own task for a second case. The far-depth case is therefore played after
+a register-file reset, where before it followed a STATUS clear alone. On the new bench the checks
+``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` passed for 1.0 (16 of 16 bench items, 30
+of 30 and 20 of 20 mutants caught) and for ECO 1 (16 of 16 bench items, 30 of 30 and 20 of 20 mutants
+caught). In ECO 1's flat_edge run the far-depth case was played as the extra case and matched.

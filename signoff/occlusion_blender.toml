@@ -196,3 +196,14 @@ says = "FAIL weight rounds to 1: got 0, expected 1"
 patch = "tests/faults/stale_cases.patch"
 command = "make cases-check"
 says = "tests/cases/workload/cam.hex |"
+
+# Planted faults in the bench: an output cycle one deeper than the RTL's, and an extra case folder with
+# one output byte changed
+[[fault]]
+patch = "tests/faults/bench_output_cycle.patch"
+fails = "bench:run/test=backpressure,seed=3"
+
+[[fault]]
+patch = "tests/faults/bench_extra_case.patch"
+build = "python3 tests/faults/case_byte.py tests/cases/random_c tests/cases/random_c_byte --beat 3 --byte 2"
+fails = "bench"

@@ -7,6 +7,12 @@
 `define OCCLUSION_BLENDER_LANES 2
 `endif
 
+// Cycle in which the first beat of a stripe is valid with the output FIFO empty. A configuration with a
+// deeper pipeline sets it through the bench defines of its design description.
+`ifndef OCCLUSION_BLENDER_OUTPUT_CYCLE
+`define OCCLUSION_BLENDER_OUTPUT_CYCLE (`OCCLUSION_BLENDER_LANES == 2 ? 21 : 24)
+`endif
+
 module occlusion_blender_tb;
 
   // Bench sizes and limits. LANES follows the design through the define, since a bench may not
@@ -25,7 +31,7 @@ module occlusion_blender_tb;
   localparam int IDLE_CYCLES = 1600;
   // At one lane a beat waits two more cycles in its skid buffer, and an output beat waits one
   // more cycle for its second pixel from the lane
-  localparam int OUTPUT_CYCLE = LANES == 2 ? 21 : 24;
+  localparam int OUTPUT_CYCLE = `OCCLUSION_BLENDER_OUTPUT_CYCLE;
   localparam int HOLD_CYCLES = 6;
   // Bit 11 of the row count is first set in row 2,048
   localparam int TALL_ROWS = 2049;
@@ -149,6 +155,8 @@ module occlusion_blender_tb;
   // Run settings
   string test_name;
   string case_root;
+  string extra_case;
+  bit extra_playing = 1'b0;
   int    seed;
   real   period_ns;
 
@@ -873,6 +881,9 @@ module occlusion_blender_tb;
       input_edge = last_pair_edge(out_pos);
       if (input_edge >= 0 && edge_count <= input_edge + OUTPUT_CYCLE + 1 + HOLD_CYCLES) begin
         holding = 1;
+        if (edge_count <= input_edge + OUTPUT_CYCLE && out_tvalid === 1'b1)
+          fail($sformatf("first output beat %0d of stripe %0d valid in cycle %0d after its input, expected in cycle %0d",
+                         out_pos, out_stripe[out_pos], edge_count - input_edge - 1, OUTPUT_CYCLE));
         if (edge_count >= input_edge + OUTPUT_CYCLE + 1) begin
           if (out_tvalid !== 1'b1)
             fail($sformatf("first output beat %0d of stripe %0d not valid in cycle %0d after its input with out_tready low",
@@ -994,14 +1005,16 @@ module occlusion_blender_tb;
   endfunction
 
   task automatic load_case(input string name);
-    string folder;
+    load_folder({case_root, "/", name}, name);
+  endtask
+
+  task automatic load_folder(input string folder, input string name);
     logic [31:0] geometry;
     int cam_next;
     int rnd_next;
     int length;
     int per_row;
 
-    folder = {case_root, "/", name};
     $display("[%0d] loading case %s", edge_count, folder);
     clear_case();
 
@@ -1201,6 +1214,8 @@ module occlusion_blender_tb;
   // Hand the stripe to the process of the run's own actions and wait for it. Each run lives in
   // a process of its own, because Verilator takes minutes to build one process holding them all.
   task automatic stripe_hook(input int stripe);
+    if (extra_playing)
+      return;
     if (test_name != "core_reset" && test_name != "csr_reset" && test_name != "errors" && test_name != "stripes")
       return;
     hook_stripe = stripe;
@@ -1734,6 +1749,53 @@ module occlusion_blender_tb;
     join
   endtask
 
+  // Play the case folder that +extra_case names once the run's own test has ended. The register file
+  // is reset first, since a case counts from the reset values, and the run's pace, out_tready policy
+  // and output checks stay as the test left them. The lockstep pace of the errors run only places that
+  // run's own errors and stops on inputs of unequal length, so the extra case goes at a steady pace there.
+  task automatic play_extra_case();
+    int fall_edge;
+    int rise_edge;
+
+    extra_playing = 1;
+    $display("[%0d] extra case %s after test %s", edge_count, extra_case, test_name);
+    @(posedge csr_clk);
+    leave_edge();
+    csr_rst_n <= 1'b0;
+    fall_edge = edge_count;
+    csr_window_first = fall_edge + 6;
+    csr_window_last = 1 << 30;
+    repeat (6) @(posedge csr_clk);
+    leave_edge();
+    csr_rst_n <= 1'b1;
+    rise_edge = edge_count;
+    csr_window_last = rise_edge + 4;
+    shadow_reset();
+    repeat (4) @(posedge csr_clk);
+    csr_write(STATUS, 32'hE);
+
+    // Start the positions and measurements again for the new case
+    streams_on = 0;
+    if (pace == PACE_LOCKSTEP)
+      pace = PACE_STEADY;
+    trial_hold = 0;
+    cam_pos = 0;
+    rnd_pos = 0;
+    out_pos = 0;
+    latency_count = 0;
+    latency_max = 0;
+    hold_count = 0;
+    load_folder(extra_case, extra_case);
+    streams_on = 1;
+    fork
+      run_stripes();
+      wait_all_output();
+    join
+    check_final_status(status_known, status_expected);
+    $display("[%0d] extra case %s: %0d output beats matched, largest latency %0d cycles", edge_count, extra_case,
+             out_count, latency_max);
+  endtask
+
   task automatic test_workload();
     int first_edge;
     int last_edge;
@@ -1981,6 +2043,8 @@ module occlusion_blender_tb;
       seed = 1;
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
+    if (!$value$plusargs("extra_case=%s", extra_case))
+      extra_case = "";
     for (int user = 0; user < 4; user++)
       random_state[user] = 64'h9E37_79B9_7F4A_7C15 * longint'(seed * 4 + user + 1);
     $display("[%0d] test %s, seed %0d", edge_count, test_name, seed);
@@ -2000,6 +2064,12 @@ module occlusion_blender_tb;
     wait_cycles(64);
     if (mismatch_count != 0)
       fail($sformatf("%0d output mismatches", mismatch_count));
+    if (extra_case != "") begin
+      play_extra_case();
+      wait_cycles(64);
+      if (mismatch_count != 0)
+        fail($sformatf("%0d output mismatches in extra case %s", mismatch_count, extra_case));
+    end
     finish_bench();
   endtask
 

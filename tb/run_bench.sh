@@ -4,9 +4,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Take another file list, build folder, lane count or extra plusargs from the environment
+# Take another file list, design description, build folder, lane count, defines or extra plusargs from
+# the environment
 files=${BENCH_FILES:-tb/bench.f}
 lanes=${BENCH_LANES:-2}
+design=${BENCH_DESIGN:-design.json}
+# Build with the bench defines of the design description, as the sign-off command does, and any others
+# that the environment gives
+if ! design_defines=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' "$design"); then
+  echo "cannot read the bench defines of $design"
+  exit 1
+fi
+defines=()
+for define in $design_defines ${BENCH_DEFINES:-}; do
+  defines+=("-D$define")
+done
 if [ "$lanes" = 2 ]; then
   build=${BENCH_BUILD:-build/bench/obj}
 else
@@ -41,11 +53,11 @@ if [ "$lanes" = 1 ]; then
 fi
 
 # Build once, with the options of the sign-off build
-echo "building the bench from $files at $lanes lane(s) into $build"
+echo "building the bench from $files at $lanes lane(s) into $build${BENCH_DEFINES:+ with $BENCH_DEFINES}"
 mkdir -p "$build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-INITIALDLY --x-initial unique --x-assign unique \
-    -DOCCLUSION_BLENDER_LANES="$lanes" --top-module occlusion_blender_tb -f "$files" --Mdir "$build" -o bench -j 2 \
+    -DOCCLUSION_BLENDER_LANES="$lanes" "${defines[@]}" --top-module occlusion_blender_tb -f "$files" --Mdir "$build" -o bench -j 2 \
     --MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"
   echo "build failed, see $build/build.log"
