@@ -71,6 +71,9 @@ include eco1.mk
 # Release 1.2, the low-power implementation
 include lp.mk
 
+# Study of the 1.6 GHz speed grade
+include g1600.mk
+
 .PHONY: final
 final: gds
 	$(MAKE) --no-print-directory eco
