@@ -24,3 +24,9 @@ LP_PNR_ENV = LOWPOWER_POWER_TEST=$(abspath $(LP_ACTIVITY)) LOWPOWER_TOOL_HOOK=to
 LP_CTS_LOAD_RATIO ?= 0.9
 LP_PRICES ?= -spend_slack 1 -area_per_power 30 -default_max_fanout 100 -keep_port_buffers 1
 LP_ECO_HOLD_ARGS = -hold_missed_only
+
+# Layout prices of the timing trial of the 625 ps study: spare setup slack is not spent on power,
+# which the tool's own help says can leave a clock near its reach missed, power is not priced against
+# area, late registers with slack ahead may be copied to share out their loads, and repairs run at
+# high effort
+G1600_TRIAL_PRICES = -spend_slack 0 -default_max_fanout 100 -keep_port_buffers 1 -copy_registers any -effort high
