@@ -61,3 +61,22 @@ g1600-study:
 		python3 scripts/timing_study.py $(G1600_STUDY)/$$stage > $(G1600_STUDY)/$$stage/tables.txt || exit 1; \
 		echo "g1600-study: $$stage tables in $(G1600_STUDY)/$$stage/tables.txt"; \
 	done
+
+# Trial of the layout's own timing levers on the same netlist, in a variant of its own
+# (G1600_TRIAL_PRICES in tools/tools.mk)
+.PHONY: g1600-trial
+g1600-trial:
+	LP_PRICES='$(G1600_TRIAL_PRICES)' $(MAKE) --no-print-directory g1600-cts g1600-study G1600_VARIANT=g1600t \
+		G1600_STUDY=$(G1600_DIR)/study_trial
+
+# Busy and idle standard-cell power after the clock tree, from the workload run at 625 ps on the
+# netlist of G1600_VARIANT with parasitics estimated from the placement
+G1600_POWER_DIR = $(G1600_DIR)/power_$(G1600_VARIANT)
+.PHONY: g1600-stage-power
+g1600-stage-power: $(ECO1_DIR)/design.json
+	mkdir -p $(G1600_POWER_DIR)
+	env LIB_FILES="$(call handoff_libs,ss)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DB_FILE=$(G1600_RESULTS)/4_1_cts.odb \
+		SDC_FILE=$(G1600_SDC) OUT_DIR=$(G1600_POWER_DIR) $(PNR) scripts/power/stage_views.tcl > $(G1600_POWER_DIR)/views.log 2>&1 \
+		|| (tail -5 $(G1600_POWER_DIR)/views.log; exit 1)
+	python3 scripts/idle_power.py --simulator '$(NETSIM)' --design $(ECO1_DIR)/design.json --netlist $(G1600_POWER_DIR)/stage.v \
+		--sdc $(G1600_POWER_DIR)/stage.sdc --spef $(G1600_POWER_DIR)/stage.spef --build $(G1600_POWER_DIR)/power --period-ns 0.625

@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--simulator", default="", help="command with {files}, {top} and {build}, plusargs follow")
     parser.add_argument("--threads", default=3, type=int)
     parser.add_argument("--design", default=Path("design.json"), type=Path, help="design description with the bench")
+    parser.add_argument("--period-ns", default=0.709, type=float, help="core clock period of the workload run")
     arguments = parser.parse_args()
     start = time.time()
     for path in (arguments.netlist, arguments.sdc, arguments.spef):
@@ -97,7 +98,7 @@ def main():
     workload = [run.split() for run in bench["plusargs"] if "+test=workload" in run.split()]
     if len(workload) != 1:
         netsim.fail(f"{arguments.design} has {len(workload)} workload runs, expected one")
-    plusargs = [*workload[0], "+period_ns=0.709"]
+    plusargs = [*workload[0], f"+period_ns={arguments.period_ns:g}"]
 
     # Run the whole workload once for its verdict and its window figures
     print("power: running the workload on the netlist", flush=True)

@@ -147,6 +147,36 @@ def read_endpoints(path):
     return ends
 
 
+def read_arrivals(folder):
+    """Late clock arrival of each RTL gate's clock pin, and of the clk registers"""
+    path = folder / "clock_arrivals.tsv"
+    if not path.is_file():
+        fail(f"{path} is missing")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0] != "kind\tname\tarrival_ps":
+        fail(f"{path} has no header")
+    gates = {}
+    registers = []
+    count = None
+    for number_, line in enumerate(lines[1:], 2):
+        words = line.split("\t")
+        if words[0] == "end" and len(words) == 2:
+            count = int(number(words[1], f"{path}:{number_}"))
+            continue
+        if len(words) != 3 or words[0] not in ("gate", "register"):
+            fail(f"{path}:{number_}: cannot read '{line[:100]}'")
+        arrival = number(words[2], f"{path}:{number_}")
+        if words[0] == "gate":
+            gates[normalize(words[1]).removesuffix("/CLK")] = arrival
+        else:
+            registers.append(arrival)
+    if count is None or count != len(gates) + len(registers):
+        fail(f"{path} is cut short or its end line disagrees")
+    if not gates or not registers:
+        fail(f"{path} holds no gate or no register")
+    return gates, registers
+
+
 def read_groups(folder, stage):
     """Worst path of each named group and check"""
     path = folder / "groups.tsv"
@@ -374,7 +404,8 @@ def main():
                       worst["start"] if direction == "in" else worst["end"]])
     print_table("Port interfaces (ps)", ["Interface", "Dir", "Setup", "Hold", "Worst setup port"], table)
 
-    # Print the enables of the clock gates
+    # Print the enables of the clock gates, with the clock arrival at each gate after the tree
+    arrivals, registers = read_arrivals(folder) if stage == "cts" else ({}, [])
     table = []
     gate_rows = [row for row in rows if row.unit == RTL_GATES]
     if len(gate_rows) != 1:
@@ -382,12 +413,22 @@ def main():
     for name in sorted((name for name, row in placed.items() if row is gate_rows[0]),
                        key=lambda name: (gated_cycle(name), natural(name))):
         slack, start, _ = setup[name]
+        gate = name.removesuffix("/ENA")
+        if arrivals and gate not in arrivals:
+            fail(f"no clock arrival for the RTL clock gate {gate}")
         table.append([name.removesuffix(".u_cell/ENA"), gated_cycle(name), slack_text(slack),
-                      slack_text(hold[name][0]) if name in hold else "n/a", start])
+                      slack_text(hold[name][0]) if name in hold else "n/a",
+                      f"{arrivals[gate]:.1f}" if arrivals else "n/a", start])
     if not table:
         fail("no RTL clock gate enable among the endpoints")
-    print_table("Enables of the RTL clock gates (ps)", ["Gate", "Gates cycle", "Setup", "Hold", "Worst setup from"],
-                table)
+    print_table("Enables of the RTL clock gates (ps)",
+                ["Gate", "Gates cycle", "Setup", "Hold", "Clock pin", "Worst setup from"], table)
+    if registers:
+        mean = sum(registers) / len(registers)
+        print(f"Late clock arrival at the slow corner: RTL gates {min(arrivals.values()):.1f} to "
+              f"{max(arrivals.values()):.1f} ps, the {len(registers)} clk scan flops {min(registers):.1f} to "
+              f"{max(registers):.1f} ps with a mean of {mean:.1f} ps.")
+        print()
     synthesized = [name for name, row in placed.items() if row.unit == SYNTHESIS_GATES]
     if synthesized:
         worst = min(synthesized, key=lambda name: setup[name][0])

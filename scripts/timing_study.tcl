@@ -243,6 +243,33 @@ study_group scan_outputs port -to [objects ports {scan_out[*]}]
 
 close $groups
 
+# Late clock arrival at the slow corner at each RTL gate's clock pin and at the registers, to show how
+# far down the tree the gates sit
+if {$stage eq "cts"} {
+    set file [open $out/clock_arrivals.tsv w]
+    puts $file "kind\tname\tarrival_ps"
+    set gate_pins [objects pins {g_lane[*].u_lane.u_gate_window.u_cell/CLK g_lane[*].u_lane.g_gate[*].u_gate.u_cell/CLK
+        u_compare_stage.u_gate_stage2.u_cell/CLK u_column_feed.u_gate_stage3.u_cell/CLK
+        u_rndbuf.g_two_lanes.u_gate_hold.u_cell/CLK u_output_fifo.g_entry[*].u_gate_entry.u_cell/CLK}]
+    foreach pin $gate_pins {
+        puts $file [format "gate\t%s\t%.4f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    set registers 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+        if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        puts $file [format "register\t%s\t%.4f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        incr registers
+    }
+    if {!$registers} {
+        error "timing_study: no clk register clock pin found"
+    }
+    puts $file "end\t[expr {[llength $gate_pins] + $registers}]"
+    close $file
+    puts "timing_study: clock arrivals of [llength $gate_pins] RTL gates and $registers registers written"
+}
+
 # Write the run's summary last, since the tables take its presence for a finished run
 lappend summary "elapsed_s\t[expr {[clock seconds] - $started}]"
 set file [open $out/run.tsv w]

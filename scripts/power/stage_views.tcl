@@ -14,6 +14,14 @@ set_propagated_clock [all_clocks]
 
 # Write the views that the power check reads
 estimate_parasitics -placement -spef_file $::env(OUT_DIR)/stage.spef
-write_verilog $::env(OUT_DIR)/stage.v
+# Leave out the tap and fill cells, which have no simulation model, as the flow's final netlist does
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        lappend physical $master
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $::env(OUT_DIR)/stage.v
 write_sdc $::env(OUT_DIR)/stage.sdc
 puts "stage views written"
