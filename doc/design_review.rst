@@ -8,7 +8,11 @@ plan and its budgets were recomputed, and each fault below comes with the
 case that shows it. The eight faults R1 to R8 of the first round were all
 accepted and the plan was changed. The second round, on the changed plan,
 found the four faults S1 to S4, which were fixed in *Occlusion Blender
-Specification*.
+Specification*. A third round read the plan for a drop-in speed grade at
+625 ps, with up to three added stages, against the bench, the RTL and the
+budgets of release 1.2, and found the five faults G1 to G5. G1 and G4 are
+fixed in the bench. G2, G3 and G5 are taken into the plan of that grade
+(``runs/g1600_study.rst``, section Plan for 1.3) and wait for its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +139,58 @@ Specification*.
      - Each mean is ``floor(sum / count)``, and the reciprocal constants
        reproduce it for every count from 1 to 25 and every sum.
      - the model's self-test and the lane's exhaustive reciprocal check
+   * - G1
+     - The backpressure run expects the first beat of each stripe valid in
+       exactly cycle 21 at two lanes, so a pipeline of 22 to 24 cycles fails
+       the bench and mutant checks of every configuration that has one.
+     - high
+     - The cycle comes from the bench define
+       ``OCCLUSION_BLENDER_OUTPUT_CYCLE``, which the design description's
+       bench defines set, with 21 and 24 as the defaults at two lanes and
+       one.
+     - the planted fault of the bench: the backpressure run with the define
+       at 22 fails on the 21-cycle RTL
+   * - G2
+     - Credit is taken in cycle 1 and returned at the pop, so at a latency
+       of L cycles L - 1 beats hold credit. ``DEPTH`` 24 keeps one beat a
+       cycle only up to a latency of 23; at 24 the throughput falls below
+       1.
+     - high
+     - ``DEPTH`` is the latency plus one, 25 at a latency of 24.
+     - the credit run of the 625 ps study at latency 21 (``DEPTH`` 22
+       passes, 21 fails); the workload's throughput figure of the deeper
+       pipeline, not yet run
+   * - G3
+     - The budgets outside the block stay in picoseconds, so the inside
+       time of every port falls by 84 ps, and an added stage does not
+       shorten a port path. Scaled from 1.0, the rendered input,
+       ``out_tready`` and camera input paths come to about -25 to -36 ps.
+     - high
+     - The slack of each interface is reported at SS and FF before any RTL
+       change, and the plan closes them with the port registers' clock
+       arrival inside the 30 ps window, hold padding on the short input
+       paths only, and ``out_tready`` kept off clock gate enables.
+     - runs Q1 and Q2 of the 625 ps study, by interface
+   * - G4
+     - Every configuration has the twelve bench runs that the sign-off
+       command allows, and a new case folder is played by no run, so a
+       surviving mutant in new logic cannot be answered without changing
+       the bench.
+     - medium
+     - A run plays one more case folder named by ``+extra_case``, with the
+       same checks.
+     - the planted fault of the bench: a copy of a case with one output
+       byte changed fails the run that plays it
+   * - G5
+     - Idle power is mostly clock power and rises with frequency, so an
+       idle cap of 4.94 mW (1.1 at 709 ps) against a busy cap scaled to
+       625 ps holds the two to different bases. 1.1's tree draws about
+       5.6 mW idle at 625 ps.
+     - medium
+     - Idle standard-cell power at 625 ps is at most 5.60 mW, no more
+       energy a cycle than 1.1, beside the 14% ratio.
+     - the limits of the speed grade's sign-off configuration, not yet
+       written; runs Q1 and Q2 estimate 4.73 and 4.78 mW after the tree
 
 Three smaller points were taken into the plan with the findings. The cell
 area estimate rose from 0.12 to about 0.14 um2 an instance, the skew

@@ -183,25 +183,28 @@ and STATUS checks. The test's own per-stripe actions (resets, errors, the CTRL.e
 repeated, and the lockstep pace of the errors run, which stops on inputs of unequal length, becomes
 the steady pace for the extra case.
 
-=====================================================================  ========================================
-Run (commit of the new bench, on the 21-cycle RTL)                      Result
-=====================================================================  ========================================
-backpressure, define at 22, ``tb/run_bench.sh``                        fails: ``[442] FAIL: first output beat
-                                                                       0 of stripe 0 valid in cycle 21 after
-                                                                       its input, expected in cycle 22``
-backpressure, define at 22 through the design description's bench     fails, the same line
-defines, sign-off ``--only design,bench``
-backpressure, define at 21, ``tb/run_bench.sh`` and sign-off           passes, ``first beat of stripe 0 valid
-                                                                       in cycle 21 with out_tready low``
-backpressure, define at 20, ``tb/run_bench.sh``                        fails: ``not valid in cycle 20 after
-                                                                       its input with out_tready low``
-one lane (cycle 24 by default), five runs                              all pass
-every one of the 12 runs with each of the 8 case folders as extra      all 96 pass
-case
-bubbles with a copy of ``random_c`` whose beat 3 has byte 2 changed    fails: ``[2170] MISMATCH output beat 3
-                                                                       (stripe 0)``, then ``1 output
-                                                                       mismatches in extra case``
-=====================================================================  ========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run, on the 21-cycle RTL
+     - Result
+   * - backpressure, define at 22, ``tb/run_bench.sh``
+     - fails: ``[442] FAIL: first output beat 0 of stripe 0 valid in cycle 21 after its input, expected
+       in cycle 22``
+   * - backpressure, define at 22 through the design description's bench defines, sign-off ``--only
+       design,bench``
+     - fails, with the same line
+   * - backpressure, define at 21, ``tb/run_bench.sh`` and sign-off
+     - passes: ``first beat of stripe 0 valid in cycle 21 with out_tready low``
+   * - backpressure, define at 20, ``tb/run_bench.sh``
+     - fails: ``not valid in cycle 20 after its input with out_tready low``
+   * - one lane (cycle 24 by default), five runs
+     - all pass
+   * - every one of the 12 runs with each of the 8 case folders as extra case
+     - all 96 pass
+   * - bubbles with a copy of ``random_c`` whose beat 3 has byte 2 changed
+     - fails: ``[2170] MISMATCH output beat 3 (stripe 0)``, then ``1 output mismatches in extra case``
 
 Both faults stand in the sign-off configuration of 1.0 as planted faults of the bench check
 (``tests/faults/bench_output_cycle.patch``, and ``tests/faults/bench_extra_case.patch`` with

@@ -90,6 +90,19 @@ this entry was not run by it. Its build script and ``make power-check`` were run
 copy of the project and the build. The check passed clean (9.08%, 241 s) and failed with the fault
 (49.85%, 226 s), with the workload still passing on the netlist.
 
+Bench faults
+============
+
+Two more entries plant faults in the bench's own new abilities and name the sign-off bench check
+(``fails = "bench"``) rather than an own check. ``bench_output_cycle.patch`` sets the design
+description's bench define ``OCCLUSION_BLENDER_OUTPUT_CYCLE`` to 22 on the 21-cycle RTL, and the
+backpressure run fails with ``first output beat 0 of stripe 0 valid in cycle 21 after its input,
+expected in cycle 22``. ``bench_extra_case.patch`` has the bubbles run play ``+extra_case`` of a copy of
+case ``random_c`` that ``tests/faults/case_byte.py`` writes with byte 2 of output beat 3 changed, and the
+run fails with ``MISMATCH output beat 3 (stripe 0)``. ``--only faults`` on a configuration that holds
+only these two entries passed both in 101 s (``bench.rst``, section Output cycle and extra case
+folders).
+
 Not covered
 ===========
 
