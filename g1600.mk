@@ -13,7 +13,7 @@ G1600_FLOW = env $(LP_PNR_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	-o $(G1600_RESULTS)/1_2_yosys.v -o $(G1600_RESULTS)/1_2_yosys.sdc
 G1600_SETTINGS = $(wildcard flow/g1600/*.mk) $(LP_SETTINGS) $(G1600_SDC)
 
-.PHONY: g1600-synth g1600-floorplan g1600-place g1600-cts
+.PHONY: g1600-synth g1600-floorplan g1600-place g1600-cts g1600-grt
 
 # Synthesis of the patched RTL with the settings of 1.2 and the faster clocks
 g1600-synth: $(G1600_SYNTH_DIR)/occlusion_blender.v
@@ -44,9 +44,13 @@ g1600-place: g1600-floorplan
 g1600-cts: g1600-place
 	$(G1600_FLOW) cts
 
+# Global routing with its timing repair, to read how far the tree's slack carries
+g1600-grt: g1600-cts
+	$(G1600_FLOW) grt
+
 # Timing of the study's placement and clock tree at the slow corner (setup) and the fast corner (hold),
 # by endpoint, pipeline stage, port interface and path group (scripts/timing_study.*)
-G1600_STUDY = $(G1600_DIR)/study
+G1600_STUDY = $(G1600_DIR)/study_$(G1600_VARIANT)
 G1600_STUDY_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STUDY_SDC=$(G1600_SDC) \
 	STUDY_SLOW_LIBS="$(call handoff_libs,ss)" STUDY_FAST_LIBS="$(call handoff_libs,ff)"
 .PHONY: g1600-study
@@ -66,8 +70,7 @@ g1600-study:
 # (G1600_TRIAL_PRICES in tools/tools.mk)
 .PHONY: g1600-trial
 g1600-trial:
-	LP_PRICES='$(G1600_TRIAL_PRICES)' $(MAKE) --no-print-directory g1600-cts g1600-study G1600_VARIANT=g1600t \
-		G1600_STUDY=$(G1600_DIR)/study_trial
+	LP_PRICES='$(G1600_TRIAL_PRICES)' $(MAKE) --no-print-directory g1600-grt g1600-study G1600_VARIANT=g1600t
 
 # Busy and idle standard-cell power after the clock tree, from the workload run at 625 ps on the
 # netlist of G1600_VARIANT with parasitics estimated from the placement
