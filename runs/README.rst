@@ -41,8 +41,8 @@ P8    P5, no SLVT flops or BUFx12, prices     ECO           +18.2    0        +4
 P11   P8, power at 30% of area, fan-out 100   ECO           +16.9    0        +4.1    5         0     13,322
 P15   P11, routing reserve 20%, port balance  ECO           +15.0    0        +4.1    0         0     13,321
 L1    P15, pins of 1.1, port buffers kept     ECO           +10.5    0        +4.1    0         0     13,230
-Q1    625 ps study, settings of 1.2           clock tree    -71.6    -105240  +4.3    n/a       n/a   13,711
-Q2    Q1, layout priced for timing            clock tree    +17.1    0        +3.1    n/a       n/a   13,967
+Q1    625 ps study, settings of 1.2           global route  -27.0    -14265   +4.4    9         n/a   13,864
+Q2    Q1, layout priced for timing            global route  +16.6    0        +4.4    0         n/a   13,946
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
@@ -57,9 +57,9 @@ has no overflow figure of its own. The P runs are trials of release 1.2 on the p
 whole ``make lp`` with the changes that ``lp.rst`` gives, and L1 is the layout of release 1.2, made by
 ``make lp`` from the release commit. For them WNS and hold are the ECO stage's last timing, and the
 overflow is that of the flow's global route. Q1 and Q2 are the study of 1.1's function at 625 ps
-(``g1600_study.rst``), made by ``make g1600-cts`` and ``make g1600-trial`` and stopped after the clock
-tree. Their times are against the 625 ps clock, with placement parasitics, and they are not layouts of
-any release.
+(``g1600_study.rst``), made by ``make g1600-grt`` and ``make g1600-trial`` and stopped after global
+routing. Their times are against the 625 ps clock, from the flow's report after global routing, and
+they are not layouts of any release.
 
 RTL freeze
 ==========

@@ -3,9 +3,10 @@ Speed-grade study: 1.1's function at 625 ps
 ============================================
 
 This study times the function of release 1.1 at the core clock of the 1.6 GHz speed grade, before any
-RTL change is made for it. Nothing here is signed off. The layouts stop after the clock tree, no
-routing, extraction or sign-off run was made on them, and every figure below is the flow's own timing
-at placement or after the tree, with parasitics estimated from the placement.
+RTL change is made for it. Nothing here is signed off. The layouts stop after the clock tree, or after
+global routing for one line of the result, no detailed routing, extraction or sign-off run was made on
+them, and every figure below is the flow's own timing at placement, after the tree or after global
+routing, with estimated parasitics.
 
 ``make g1600-cts`` synthesizes the patched sources of 1.1 (the 1.0 RTL with ECO 1, unchanged) with the
 synthesis script and settings of release 1.2, and runs floorplan, placement and the clock tree with
@@ -35,12 +36,18 @@ Q1 placement           -120.4  -72,798   2,335  1,449  347    2       n/a       
 Q1 clock tree          -71.6   -105,240  3,020  2,007  808    0       +4.25     88,740  2.1%
 Q2 placement           -11.5   -26       8      0      0      0       n/a       87,233  9.5%
 Q2 clock tree          +17.1   0         0      0      0      0       +3.12     91,512  12.3%
+Q1 global route        -27.0   -14,265   1,283  n/a    n/a    n/a     n/a       n/a     n/a
+Q2 global route        +16.6   0         0      0      0      0       n/a       n/a     n/a
 =====================  ======  ========  =====  =====  =====  ======  ========  ======  =====
 
 Times are in ps at SS for setup, and the columns count the 31,500 endpoints whose setup slack lies under
 each figure. The synthesis estimate times ideal clocks with wires by fanout, before any repair. Cells
 are those of the flow's own summary, SLVT their share. Utilization after the tree is 66.1% in Q1 and
-66.9% in Q2, against 63% at the floorplan. From Q1's tables after the tree:
+66.9% in Q2, against 63% at the floorplan. The global-route rows (``make g1600-grt``, which
+``make g1600-trial`` runs for Q2) come from the flow's report after the repair that follows global
+routing, and the count of failing endpoints from that repair's log. The final congestion report had 9
+overflowing gcell edges in Q1 and none in Q2, with 20% of each layer held back as in 1.2. From Q1's
+tables after the tree:
 
 ::
 
@@ -48,10 +55,11 @@ are those of the flow's own summary, SLVT their share. Utilization after the tre
    clk      30441  -71.62   -105239.5  3020  2007   808    0
    csr_clk  1059   +119.94  0.0        0     0      0      0
 
-With the settings of 1.2, 1.1's function misses 625 ps after the tree by 71.6 ps on 3,020 endpoints. The
-same netlist with the layout priced for timing (Q2) meets it everywhere after the tree, with 17.1 ps to
-spare, and the rest of this record reads Q1 for where the misses lie and Q2 for what the layout's own
-levers recover.
+With the settings of 1.2, 1.1's function misses 625 ps after the tree by 71.6 ps on 3,020 endpoints,
+and after global routing and its repair by 27.0 ps on 1,283. The same netlist with the layout priced
+for timing (Q2) meets it everywhere after the tree, with 17.1 ps to spare, and after global routing
+with 16.6 ps. The rest of this record reads Q1 for where the misses lie and Q2 for what the layout's
+own levers recover.
 
 Pipeline at 625 ps
 ==================
@@ -110,16 +118,17 @@ Placement, before any timing repair, shows the depth of each stage. Stages that 
 from a neighbour are the input register (cycle 1, +69 ps, beside the compare stage), the weight
 rounding of the taps (cycle 8, +67 ps, beside the products of cycle 7), the reciprocal lookup of the
 class means (cycle 7, +97 ps, beside the class sums of cycle 6), the last divider digit (cycle 16,
-+53 ps), the select (cycle 17, +155 ps) and the blend's holding stage (cycle 17, +461 ps, beside the
-base and slope of cycle 16). Every other lane stage from cycle 5 to 20 lies within 60 to 78 ps of
-missing, so logic moved into one of them moves the miss and does not remove it. After the tree Q1's
++53 ps), the select (cycle 17, +155 ps), the blend's holding stage (cycle 17, +461 ps, beside the
+base and slope of cycle 16) and, less so, the blend's sum (cycle 19, -12 ps, between -68 and -74 ps).
+Every other lane stage from cycle 5 to 20 misses at placement by 46 to 78 ps, so logic moved into one
+of them moves the miss and does not remove it. After the tree Q1's
 repair leaves every such stage between -56 and -72 ps, which shows where the repair ran out rather
 than the depth of each stage.
 
 Worst paths
 ===========
 
-The reports of each group are in ``build/g1600/study/cts/paths/``; these are Q1 after the tree.
+The reports of each group are in ``build/g1600/study_g1600/cts/paths/``; these are Q1 after the tree.
 
 =========================================  ======  ===========================================================================
 Group                                      Setup   Worst path
@@ -239,7 +248,9 @@ not known. The netlist is Q1's, byte for byte.
 
 At placement, before timing repair, Q2 reads -11.5 ps against Q1's -120.4 ps, and after the tree it
 meets every endpoint with +17.1 ps and hold at FF with +3.12 ps, with 12.3% SLVT (the limit is 32%)
-and 2,772 more cells. No pipeline stage, port interface, gate or crossing misses.
+and 2,772 more cells. No pipeline stage, port interface, gate or crossing misses. After global routing
+its repair starts from -28.5 ps on 10 endpoints and ends at +16.6 ps with no overflow. Both runs repeat
+exactly: a second ``make`` of each gave the same database after the tree, by checksum.
 
 Standard-cell power after the tree, from the workload run at 625 ps on each netlist with placement
 parasitics (``make g1600-stage-power``, the power check of 1.2 on the stage's netlist, at TT):
@@ -268,16 +279,17 @@ Plan for 1.3
 The plan keeps the function, pins, supplies and outline of 1.1, and takes the layout's levers before
 the RTL's.
 
-#. Layout prices for timing, as in Q2. They met 625 ps after the tree on the unchanged RTL for 1.6
-   mW more busy power in the estimate above. Hold at FF is then the smallest margin (+3.12 ps), so 1.3
-   keeps 1.2's hold margin and correlation check.
+#. Layout prices for timing, as in Q2. They met 625 ps after the tree and after global routing on the
+   unchanged RTL, for 1.6 mW more busy power in the estimate above. Hold at FF is then the smallest
+   margin (+3.12 ps after the tree), so 1.3 keeps 1.2's hold margin and correlation check.
 
 #. Balance within today's 21 cycles, where placement shows room beside a deep stage: the depth
    difference from cycle 2 into cycle 1 (input register +69 ps, compare -12 ps); the partial-product
    addition of spatial times range from cycle 7 into cycle 8 (-65 and +67 ps); the final addition of
    the class sums from cycle 6 into cycle 7 beside the reciprocal lookup (-68 and +97 ps); and the
-   base and slope's last addition from cycle 16 into the holding stage of cycle 17 (-66 and +461 ps).
-   These move registers and add few.
+   base and slope's last addition from cycle 16 into the holding stage of cycle 17 (-66 and +461 ps);
+   and the first adder level of the multiply by the reciprocal of 65,025, a sum of shifted copies of
+   N, from cycle 20 into the sum of cycle 19 (-74 and -12 ps). These move registers and add few.
 
 #. Duplicate what the worst paths show loaded: the class-mean sum and reciprocal registers once more
    (an OR2 drives 28 loads in 68 ps), about 228 flops in both lanes; the blend's mask once for each
@@ -323,11 +335,22 @@ the RTL's.
    buffers and routing repair. At about 1.5 uW a flop clocked every busy cycle, they would add about 4
    mW of busy power; every added stage is clock-gated by its valid bit, so idle power rises little.
 
+The table script stops when an endpoint falls in no row of the stage map or in two. With the pattern
+of the class means' ``present_9`` registers taken out of a copy of the map it failed, on the 1.2 layout
+read at 625 ps:
+
+::
+
+   timing_study: unmapped endpoint g_lane[0].u_lane.u_class_mean.present_9[0]$_DFF_P_/D
+   ...
+   timing_study: FAIL: 4 endpoints fall in no row of the stage map and 0 in more than one
+
 What was not run
 ================
 
-* No layout of this study was routed or extracted, and no sign-off check was run on it. The FF hold
-  figures after the tree carry placement parasitics only.
+* No layout of this study went through detailed routing or extraction, and no sign-off check was run
+  on it. The FF hold figures after the tree carry placement parasitics only, and the study's tables
+  were not made after global routing.
 * Q2's four price changes were not tried apart.
 * The power figures are estimates at the clock-tree stage, on a netlist without hold padding after
   routing, with placement parasitics, and with SRAM power from typical-only views.
