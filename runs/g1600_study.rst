@@ -61,6 +61,16 @@ for timing (Q2) meets it everywhere after the tree, with 17.1 ps to spare, and a
 with 16.6 ps. The rest of this record reads Q1 for where the misses lie and Q2 for what the layout's
 own levers recover.
 
+The table script stops when an endpoint falls in no row of the stage map or in two. With the pattern
+of the class means' ``present_9`` registers taken out of a copy of the map it failed, on the 1.2 layout
+read at 625 ps:
+
+::
+
+   timing_study: unmapped endpoint g_lane[0].u_lane.u_class_mean.present_9[0]$_DFF_P_/D
+   ...
+   timing_study: FAIL: 4 endpoints fall in no row of the stage map and 0 in more than one
+
 Pipeline at 625 ps
 ==================
 
@@ -207,9 +217,10 @@ ps before the mean:
                  866.82   data required time
                  -17.55   slack (VIOLATED)
 
-The ``out_tready`` path ends on the enable of a clock gate that synthesis added to the output register
-(``clockgate$_64``, through the port buffer and four cells), and its worst setup is -19.2 ps. The ICG's
-setup of about 54 ps is over twice a flop's. The scan outputs miss in functional mode because the chains are stitched
+The ``out_tready`` path ends on the enable of a clock gate that synthesis added to 11 bits of the output
+FIFO's write pointer (``clockgate$_64``, through the port buffer and four cells), and its worst setup is
+-19.2 ps. Synthesis also gave ``out_tdata`` four gates and the read pointer two, all with enables that
+``out_tready`` reaches. The ICG's setup of about 54 ps is over twice a flop's. The scan outputs miss in functional mode because the chains are stitched
 before the pins are fixed, and chain 9 ends on ``u_class_mean.scale[35]`` of lane 1, far from its pin.
 
 The RTL's own clock gates (one for each stage and lane, the compare stage, column feed, rendered hold
@@ -286,9 +297,9 @@ the RTL's.
 #. Balance within today's 21 cycles, where placement shows room beside a deep stage: the depth
    difference from cycle 2 into cycle 1 (input register +69 ps, compare -12 ps); the partial-product
    addition of spatial times range from cycle 7 into cycle 8 (-65 and +67 ps); the final addition of
-   the class sums from cycle 6 into cycle 7 beside the reciprocal lookup (-68 and +97 ps); and the
-   base and slope's last addition from cycle 16 into the holding stage of cycle 17 (-66 and +461 ps);
-   and the first adder level of the multiply by the reciprocal of 65,025, a sum of shifted copies of
+   the class sums from cycle 6 into cycle 7 beside the reciprocal lookup (-68 and +97 ps); the base
+   and slope's last addition from cycle 16 into the holding stage of cycle 17 (-66 and +461 ps); and
+   the first adder level of the multiply by the reciprocal of 65,025, a sum of shifted copies of
    N, from cycle 20 into the sum of cycle 19 (-74 and -12 ps). These move registers and add few.
 
 #. Duplicate what the worst paths show loaded: the class-mean sum and reciprocal registers once more
@@ -319,10 +330,11 @@ the RTL's.
    * Pad FF hold only on the short data paths. A delay cell's delay at SS is about twice that at FF
      (the BUFx8 at the root: 45.7 ps at SS, 21.5 ps at FF), so each ps of hold padding at FF costs
      about 2 ps of the SS setup window, which the ``tvalid`` paths cannot give.
-   * Take ``out_tready`` off the enable of a synthesis clock gate. The output register and the FIFO's
-     read side load on ``out_tready``, and a flop's setup (about 23 ps) replaces the ICG's (about 54
-     ps); ``out_tready`` then drives the output register's load, the read pointer, the stored count and
-     the credit through a buffer for each group, not one tree through four cells.
+   * Take ``out_tready`` off the enables of synthesis clock gates, by leaving the output FIFO's
+     pointers and output register out of the gating as the skid buffers are. A flop's setup (about 23
+     ps) then replaces the ICG's (about 54 ps), and ``out_tready`` drives the output register's load,
+     the two pointers, the stored count and the credit through a buffer for each group, not one tree
+     through four cells.
    * End each scan chain on a flop near its ``scan_out`` pin, or stitch after the pins are fixed, since
      the functional-mode scan outputs carry the 320 ps budget.
 
@@ -334,16 +346,6 @@ the RTL's.
    utilization after the tree from 66.9% (Q2) to about 70% of the fixed 31,886 um2 core, before hold
    buffers and routing repair. At about 1.5 uW a flop clocked every busy cycle, they would add about 4
    mW of busy power; every added stage is clock-gated by its valid bit, so idle power rises little.
-
-The table script stops when an endpoint falls in no row of the stage map or in two. With the pattern
-of the class means' ``present_9`` registers taken out of a copy of the map it failed, on the 1.2 layout
-read at 625 ps:
-
-::
-
-   timing_study: unmapped endpoint g_lane[0].u_lane.u_class_mean.present_9[0]$_DFF_P_/D
-   ...
-   timing_study: FAIL: 4 endpoints fall in no row of the stage map and 0 in more than one
 
 What was not run
 ================
