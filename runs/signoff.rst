@@ -2,6 +2,27 @@
 Whole sign-off runs
 ===================
 
+Bench with the output cycle and extra case folders
+==================================================
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 756045f, with an empty build folder,
+ran the three configurations with the bench that takes the output cycle from a define and plays an
+extra case folder (``bench.rst``). It rebuilt F2, E1 and L1 bit for bit (DEF checksums 41af14e2,
+03c3c5b3 and fc500959), and all three ended in SIGNOFF PASS with nothing open: 1.0 with 31 checks and
+17 of 17 faults (the two bench faults among them), 1.1 with 32 and 1.2 with 32. The bench figures and
+every recorded figure stayed within the record, so ``signoff.csv`` is unchanged, and every own check of
+the three layouts passed. The whole make took 91 minutes 44 seconds.
+
+::
+
+   PASS  bench        16 of 16 items passed, 110 s
+   PASS  mutants      2 of 2 items passed, 636 s
+   PASS  faults       17 of 17 items passed, 507 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS occlusion_blender: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS occlusion_blender_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS occlusion_blender_lp: 32 passed; not applicable: antenna, levels
+
 Release 1.2, run L1
 ===================
 
