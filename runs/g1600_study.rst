@@ -261,7 +261,8 @@ At placement, before timing repair, Q2 reads -11.5 ps against Q1's -120.4 ps, an
 meets every endpoint with +17.1 ps and hold at FF with +3.12 ps, with 12.3% SLVT (the limit is 32%)
 and 2,772 more cells. No pipeline stage, port interface, gate or crossing misses. After global routing
 its repair starts from -28.5 ps on 10 endpoints and ends at +16.6 ps with no overflow. Both runs repeat
-exactly: a second ``make`` of each gave the same database after the tree, by checksum.
+exactly: a second ``make`` of each gave the same database after the tree, by checksum, and so did
+``make g1600-cts`` on a clean clone of commit ec4c841 for Q1.
 
 Standard-cell power after the tree, from the workload run at 625 ps on each netlist with placement
 parasitics (``make g1600-stage-power``, the power check of 1.2 on the stage's netlist, at TT):

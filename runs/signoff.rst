@@ -11,7 +11,9 @@ extra case folder (``bench.rst``). It rebuilt F2, E1 and L1 bit for bit (DEF che
 03c3c5b3 and fc500959), and all three ended in SIGNOFF PASS with nothing open: 1.0 with 31 checks and
 17 of 17 faults (the two bench faults among them), 1.1 with 32 and 1.2 with 32. The bench figures and
 every recorded figure stayed within the record, so ``signoff.csv`` is unchanged, and every own check of
-the three layouts passed. The whole make took 91 minutes 44 seconds.
+the three layouts passed. The whole make took 91 minutes 44 seconds. The same release make on a clean
+clone of commit ec4c841, which adds the records and the study's trial, power and global-route targets,
+gave the same DEF checksums and verdicts in 92 minutes 13 seconds.
 
 ::
 
