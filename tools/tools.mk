@@ -30,3 +30,10 @@ LP_ECO_HOLD_ARGS = -hold_missed_only
 # area, late registers with slack ahead may be copied to share out their loads, and repairs run at
 # high effort
 G1600_TRIAL_PRICES = -spend_slack 0 -default_max_fanout 100 -keep_port_buffers 1 -copy_registers any -effort high
+
+# The trial's prices with one of its four changes back at the value of 1.2 each: spare slack spent on
+# power, power priced at 30% of area for 1%, no register copies, normal effort
+G1600_APART_PRICES_spend = -spend_slack 1 -default_max_fanout 100 -keep_port_buffers 1 -copy_registers any -effort high
+G1600_APART_PRICES_power = -spend_slack 0 -area_per_power 30 -default_max_fanout 100 -keep_port_buffers 1 -copy_registers any -effort high
+G1600_APART_PRICES_copies = -spend_slack 0 -default_max_fanout 100 -keep_port_buffers 1 -effort high
+G1600_APART_PRICES_effort = -spend_slack 0 -default_max_fanout 100 -keep_port_buffers 1 -copy_registers any
