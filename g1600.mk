@@ -72,6 +72,16 @@ g1600-study:
 g1600-trial:
 	LP_PRICES='$(G1600_TRIAL_PRICES)' $(MAKE) --no-print-directory g1600-grt g1600-study G1600_VARIANT=g1600t
 
+# The trial's four price changes apart, each run with one of them back at its value of 1.2, through the
+# clock tree with its timing and power (variants g1600a_spend, g1600a_power, g1600a_copies, g1600a_effort)
+G1600_APART = spend power copies effort
+.PHONY: g1600-apart $(addprefix g1600-apart-,$(G1600_APART))
+g1600-apart: $(addprefix g1600-apart-,$(G1600_APART))
+
+$(addprefix g1600-apart-,$(G1600_APART)): g1600-apart-%:
+	LP_PRICES='$(G1600_APART_PRICES_$*)' $(MAKE) --no-print-directory g1600-cts G1600_VARIANT=g1600a_$*
+	$(MAKE) --no-print-directory g1600-study g1600-stage-power G1600_VARIANT=g1600a_$*
+
 # Busy and idle standard-cell power after the clock tree, from the workload run at 625 ps on the
 # netlist of G1600_VARIANT with parasitics estimated from the placement
 G1600_POWER_DIR = $(G1600_DIR)/power_$(G1600_VARIANT)
