@@ -25,6 +25,12 @@ LP_CTS_LOAD_RATIO ?= 0.9
 LP_PRICES ?= -spend_slack 1 -area_per_power 30 -default_max_fanout 100 -keep_port_buffers 1
 LP_ECO_HOLD_ARGS = -hold_missed_only
 
+# Layout of release 1.3, the 1.6 GHz speed grade: the prices of 1.2 without the power price, which cost
+# 26.7 ps of setup after the tree at 625 ps (run A2)
+G1600_PRICES ?= -spend_slack 1 -default_max_fanout 100 -keep_port_buffers 1
+G1600_PNR_ENV = LOWPOWER_POWER_TEST=$(abspath $(LP_ACTIVITY)) LOWPOWER_TOOL_HOOK=tools/lp_repair.tcl \
+	LOWPOWER_TREE_OPTIONS='-load_ratio $(LP_CTS_LOAD_RATIO)' LOWPOWER_PRICES='$(G1600_PRICES)'
+
 # Layout prices of the timing trial of the 625 ps study: spare setup slack is not spent on power,
 # which the tool's own help says can leave a clock near its reach missed, power is not priced against
 # area, late registers with slack ahead may be copied to share out their loads, and repairs run at
