@@ -1,0 +1,120 @@
+# Occlusion blender release 1.3 sign-off limits: the 1.6 GHz speed grade
+# The specification's targets for the flat hard macro with the core clock at 1.6 GHz (625 ps) and the
+# AXI4-Lite clock at 800 MHz, divided by two from it; the uncertainty, the port budgets outside the
+# block, latency, outline, IR drop and layers the same as those of release 1.1. Times in ns.
+kind = "block"
+kit = "asap7"
+
+# Ceiling for synthesis: twice the planned 80,000 instances, since synthesis settings alone move the count by half
+cells = 160000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Each SRAM macro is assumed to draw 1.5 mW
+[power.macro_mw]
+fakeram_256x64 = 1.5
+fakeram7_256x32 = 1.5
+
+# Core clock, 1.6 GHz at SS 0.63 V 100 C
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.625
+uncertainty_ns = [0.008, 0.021]
+
+# AXI4-Lite clock, 800 MHz, divided by two from the core clock
+[[timing.clock]]
+name = "csr_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.021]
+
+# Scan shift at 100 MHz on both clock inputs
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# Camera stream, from the abutting reprojection unit
+[[timing.port]]
+name = "cam_*"
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Rendered stream, from layer fetch across the die
+[[timing.port]]
+name = "rnd_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Blended output stream
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# AXI4-Lite, 780 ps of the 1,250 ps period outside the block, as at 1.41 GHz
+[[timing.port]]
+name = "csr_*"
+modes = ["func"]
+input_ns = [0.0, 0.780]
+output_ns = [0.0, 0.780]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Core reset and scan ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Sustained throughput of one pixel per lane per cycle
+[[goal]]
+figure = "bench_pixels_per_lane_cycle"
+min = 1.0
+
+# Latency from a window's last pixel in to its centre pixel out
+[[goal]]
+figure = "bench_latency_cycles"
+max = 24
+
+# Outline fixed at RTL freeze: the frozen netlist's cells and macros at 63% starting utilization give a
+# 1.5:1 core of 217.5 x 145.0 um, 218.70 x 145.80 um on the row and pin grid, in a die of 225.18 x 150.12 um
+[[goal]]
+figure = "die_area_um2"
+min = 33800
+max = 33808
+
+# Standard-cell power at the sustained workload, on the bench run at 625 ps: no more energy a pixel
+# than release 1.1, whose standard cells drew 55.10 mW at 709 ps (55.10 x 709 / 625 = 62.5 mW)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 62.5
