@@ -126,7 +126,8 @@ flow-check:
 early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv views-check early eco1-ci lp-ci
+ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv views-check early eco1-ci lp-ci \
+	g1600-ci
 
 # Own checks on the routed design, the final layout unless CHECKED_RESULTS names another
 CHECKED_RESULTS ?= $(FINAL_RESULTS)
@@ -149,21 +150,26 @@ power-check:
 		--sdc $(CHECKED_RESULTS)/6_final.sdc --spef $(CHECKED_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
 
 # Whole sign-off from a clean checkout: the 1.0 block to its final GDS, ECO 1 on it, the low-power block
-# of 1.2, the sign-off command on each, and the own checks. SIGNOFF_ARGS takes --release and --record.
+# of 1.2, the 1.6 GHz block of 1.3, the sign-off command on each, and the own checks. SIGNOFF_ARGS takes
+# --release and --record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory eco1 eco1-synth eco1-handoff
 	$(MAKE) --no-print-directory lp lp-handoff
+	$(MAKE) --no-print-directory g1600 g1600-design g1600-handoff
 	status=0; \
 	signoff run signoff/occlusion_blender.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender || status=1; \
 	signoff run signoff/occlusion_blender_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco1 \
 		|| status=1; \
 	signoff run signoff/occlusion_blender_lp.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_lp \
 		|| status=1; \
+	signoff run signoff/occlusion_blender_g1600.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_g1600 \
+		|| status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
 		arith-check views-check || status=1; \
 	$(MAKE) --no-print-directory -k eco1-cases-check eco1-equiv eco1-checks || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
+	$(MAKE) --no-print-directory -k g1600-checks || status=1; \
 	exit $$status

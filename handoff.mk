@@ -9,6 +9,7 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_NAME = $(HANDOFF_DIR)/occlusion_blender
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
+HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_DB = $(FINAL_DIR)/6_final.odb
 
 # Kit files, read from the platform by a make of their own
@@ -60,7 +61,7 @@ $(HANDOFF_NAME)_%.spef: $(HANDOFF_DB) flow/handoff/extract.tcl
 
 # Constraints of each mode without the driving cell on the clock ports. The clock pins are driven by
 # the top's tree, and a driving cell there would add its delay to every arc of the models.
-$(HANDOFF_DIR)/%_views.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/%_views.sdc: $(HANDOFF_CONSTRAINTS)/%.sdc
 	@mkdir -p $(HANDOFF_DIR)
 	sed -e '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $< > $@
 	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]' $@ || { echo "handoff: $< has no driving cell line to change"; rm -f $@; exit 1; }
@@ -102,7 +103,7 @@ VIEWS_CHECK_DIR ?= $(HANDOFF_DIR)/check
 VIEWS_CHECK_PARTS ?= lef,models,sdc,context
 views-check: $(HANDOFF_VIEWS) $(HANDOFF_SPEF)
 	@python3 scripts/check_views.py --pnr '$(PNR)' --final $(FINAL_DIR) --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) \
-		--only $(VIEWS_CHECK_PARTS) \
+		--constraints $(HANDOFF_CONSTRAINTS) --only $(VIEWS_CHECK_PARTS) \
 		--tech-lef $(call handoff_kit,TECH_LEF) --libs-ss "$(call handoff_libs,ss)" --libs-tt "$(call handoff_libs,tt)" \
 		--libs-ff "$(call handoff_libs,ff)"
 

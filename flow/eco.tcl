@@ -246,6 +246,20 @@ if {!$misses} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
+
+        # Route again every other net that the repair left without wires. A repair move that is tried
+        # and undone reconnects its net's pins, and the net loses its wires (114 nets in run S3).
+        set unwired 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]
+                && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                dict set touched [$net getName] $net
+                incr unwired
+            }
+        }
+        if {$unwired} {
+            puts "eco: round $round, $unwired more nets left without wires by the repair"
+        }
         puts "eco: round $round, [dict size $changed] cells new or resized, $moved others moved,\
             [dict size $touched] nets to route again"
 

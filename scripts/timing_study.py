@@ -10,6 +10,7 @@ from pathlib import Path
 
 STAGE_MAP = Path(__file__).resolve().parent / "timing_study_stages.ini"
 THRESHOLDS = (0, -25, -50, -100)
+CLOCKED = ("cts", "final")
 ENDPOINT_HEADER = "endpoint\tstartpoint\tslack_ps\tclock"
 GROUP_HEADER = "group\tkind\tcheck\tcorner\tslack_ps\tstartpoint\tendpoint\treport"
 
@@ -96,10 +97,10 @@ def read_run(folder):
     for key in ("stage", "odb", "sdc", "period_clk", "period_csr_clk", "setup_slow", "elapsed_s"):
         if key not in run:
             fail(f"{path} has no {key} line")
-    if run["stage"][0] not in ("place", "cts"):
+    if run["stage"][0] not in ("place", "cts", "final"):
         fail(f"{path}: stage '{run['stage'][0]}'")
-    if run["stage"][0] == "cts" and "hold_fast" not in run:
-        fail(f"{path} has no hold_fast line at stage cts")
+    if run["stage"][0] in CLOCKED and "hold_fast" not in run:
+        fail(f"{path} has no hold_fast line at stage {run['stage'][0]}")
     return run
 
 
@@ -201,7 +202,7 @@ def read_groups(folder, stage):
     expected = [name for name, _, _ in PORTS] + [name for name, _ in CROSSINGS] + [name for name, _ in GATES]
     expected += [f"{name}_{way}" for name, _ in SRAMS for way in ("read", "write")]
     for name in expected + [name for name, _ in LOGIC]:
-        checks = ("setup", "hold") if stage == "cts" and name in expected else ("setup",)
+        checks = ("setup", "hold") if stage in CLOCKED and name in expected else ("setup",)
         for check in checks:
             if (name, check) not in groups:
                 fail(f"{path} has no {check} row of group {name}")
@@ -366,7 +367,7 @@ def main():
     run = read_run(folder)
     stage = run["stage"][0]
     setup = read_endpoints(folder / "setup_slow.tsv")
-    hold = read_endpoints(folder / "hold_fast.tsv") if stage == "cts" else {}
+    hold = read_endpoints(folder / "hold_fast.tsv") if stage in CLOCKED else {}
     groups = read_groups(folder, stage)
     rows = read_map(Path(args.map))
 
@@ -405,7 +406,7 @@ def main():
     print_table("Port interfaces (ps)", ["Interface", "Dir", "Setup", "Hold", "Worst setup port"], table)
 
     # Print the enables of the clock gates, with the clock arrival at each gate after the tree
-    arrivals, registers = read_arrivals(folder) if stage == "cts" else ({}, [])
+    arrivals, registers = read_arrivals(folder) if stage in CLOCKED else ({}, [])
     table = []
     gate_rows = [row for row in rows if row.unit == RTL_GATES]
     if len(gate_rows) != 1:

@@ -1,9 +1,10 @@
-# Timing study of a placed or clock-tree layout
+# Timing study of a placed, clock-tree or routed layout
 
 set stage $::env(STUDY_STAGE)
-if {$stage ni {place cts}} {
-    error "timing_study: STUDY_STAGE is '$stage', not place or cts"
+if {$stage ni {place cts final}} {
+    error "timing_study: STUDY_STAGE is '$stage', not place, cts or final"
 }
+set clocked [expr {$stage in {cts final}}]
 set out $::env(STUDY_OUT)
 set started [clock seconds]
 
@@ -30,19 +31,27 @@ puts "timing_study: [llength [[ord::get_db_block] getInsts]] instances of $::env
 
 # Keep the clocks ideal at placement. The port budget helper of the constraints propagates every clock
 # while ::clock_tree_built is set, so it is set only after the tree.
-if {$stage eq "cts"} {
+if {$clocked} {
     set ::clock_tree_built 1
 }
 source $::env(STUDY_SDC)
-if {$stage eq "cts"} {
+if {$clocked} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Estimate the wires before routing, and read the extracted ones of a routed layout at both corners
+if {$stage eq "final"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(STUDY_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 # Read the constraints again once the wires are estimated, as the flow's tree step does. The port budgets
 # count from the register nearest the mean clock arrival, and a pick made without the wires moved port
 # slacks by up to 17 ps.
-if {$stage eq "cts"} {
+if {$clocked} {
     source $::env(STUDY_SDC)
 }
 set periods {}
@@ -115,7 +124,7 @@ dict for {clock period} $periods {
 }
 lassign [write_endpoints setup slow $out/setup_slow.tsv] worst total count
 lappend summary [format "setup_slow\t%.4f\t%.4f\t%d" $worst $total $count]
-if {$stage eq "cts"} {
+if {$clocked} {
     lassign [write_endpoints hold fast $out/hold_fast.tsv] worst total count
     lappend summary [format "hold_fast\t%.4f\t%.4f\t%d" $worst $total $count]
 }
@@ -139,9 +148,9 @@ proc objects {kind patterns} {
 set groups [open $out/groups.tsv w]
 puts $groups "group\tkind\tcheck\tcorner\tslack_ps\tstartpoint\tendpoint\treport"
 proc study_group {name kind args} {
-    global stage out groups
+    global clocked out groups
     set checks {setup}
-    if {$stage eq "cts" && $kind ne "logic"} {
+    if {$clocked && $kind ne "logic"} {
         lappend checks hold
     }
     foreach check $checks {
@@ -245,7 +254,7 @@ close $groups
 
 # Late clock arrival at the slow corner at each RTL gate's clock pin and at the registers, to show how
 # far down the tree the gates sit
-if {$stage eq "cts"} {
+if {$clocked} {
     set file [open $out/clock_arrivals.tsv w]
     puts $file "kind\tname\tarrival_ps"
     set gate_pins [objects pins {g_lane[*].u_lane.u_gate_window.u_cell/CLK g_lane[*].u_lane.g_gate[*].u_gate.u_cell/CLK
