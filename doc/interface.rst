@@ -67,8 +67,11 @@ Port                  Dir   Width  Clock        Edge   Budget
 ``scan_out``          out   16     per chain    south  320 ps
 ====================  ====  =====  ===========  =====  ==========
 
-The two clocks, their phase and the skew allowed between their pins are
-described in *Occlusion Blender Specification*, section Clocks. The scan
+The clock periods in the table are those of releases 1.0 to 1.2. Release
+1.3, the 1.6 GHz grade, runs ``clk`` at 625 ps and ``csr_clk`` at
+1,250 ps, with the same budgets in picoseconds and the same pins. The two
+clocks, their phase and the skew allowed between their pins are described
+in *Occlusion Blender Specification*, section Clocks. The scan
 ports are used in the shift mode only, and the ports of each chain belong
 to the clock of that chain. In the RTL ``scan_in`` is unread and
 ``scan_out`` is tied low, and the chains are stitched in the layout. You
@@ -335,6 +338,16 @@ Figure                      Limit           Plan          Bench run
 ``pixels_per_lane_cycle``   at least 1.0    1.0           workload
 idle power ratio            at most 14%     none          workload
 ==========================  ==============  ============  ==============
+
+The latency is counted in core cycles and is the same in both speed
+grades. In time it is:
+
+========  ==========  ==================  ==================
+Grade     Releases    Latency             Latency limit
+========  ==========  ==================  ==================
+1.41 GHz  1.0 to 1.2  21 cycles, 14.9 ns  24 cycles, 17.0 ns
+1.6 GHz   1.3         21 cycles, 13.1 ns  24 cycles, 15.0 ns
+========  ==========  ==================  ==================
 
 The workload run keeps both inputs valid and the output ready, then runs
 at least 1,500 idle cycles with the clocks running. It prints the start

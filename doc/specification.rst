@@ -249,30 +249,47 @@ stripe with the output always ready is never held off.
 
 Cycle ``n`` below is the cycle after clock edge ``n``, where edge 0 is the
 edge at which the later of the two input handshakes of a beat pair is
-sampled. Each 8x8 product and each 25-input adder tree takes two stages,
-and each divider produces two quotient bits a stage, nine bits with the
-rounding bit, in five stages.
+sampled. A row names the work whose results are loaded at edge ``n`` and
+held in cycle ``n``. Each 8x8 product and each 25-input adder tree takes
+two stages. Each divider forms its nine quotient bits, the rounding bit
+included, in five stages, with one bit in the first stage and two in each
+of the others.
 
 =========  ==============  ====================================================
 Cycle      Stage           Work
 =========  ==============  ====================================================
-1          input           beat pair in the input register
+1          input           beat pair and its beat position in the input
+                           register
 2          compare         confidence registered with the pixel
 3          buffer access   write of this pair and reads of the four older rows
-                           at one address, read data valid
+                           at one address, rendered pair written and centre
+                           row read, read data valid
 4          window          read data and the live pair shifted into each
-                           lane's window copy
-5          difference      ``sad`` of every tap, class flags
-6          range           range index and table lookup, class sums begin
-7 to 8     weight          spatial times range weight, invalid taps zeroed,
-                           class sums and counts
-9          product         ``w * conf`` and the first tree level, means begin
-                           (reciprocal multiply in cycles 9 and 10)
-10 to 11   sum             ``W`` and ``WC`` trees, class distances in cycle 11
-12 to 16   normalize       mask divider, with the alpha divider beside it
-17         select          boundary test, mask or alpha
-18 to 20   blend           products, division by 65,025, rounding and
-                           saturation
+                           lane's window copy, centre colour copied for each
+                           tap row, rendered centre word held
+5          difference      ``sad`` of every tap, class counts and channel sums
+                           of each window row
+6          range           range index and table lookup, invalid taps zeroed,
+                           class counts and sums over the window
+7 to 8     weight          spatial times range weight, class means begin
+                           (reciprocal of each count in cycle 7, sums times
+                           the reciprocal in cycle 8)
+9          product         ``w * conf`` and the first level of the ``W`` tree,
+                           class means
+10 to 11   sum             ``W`` and ``WC`` trees and the test of ``W`` for 0,
+                           class distances in cycle 10, alpha operands ``D``
+                           and ``d_bg`` and the boundary test in cycle 11
+12 to 16   normalize       mask divider, with the alpha divider beside it,
+                           and the mask-free part of the blend in cycles 15
+                           and 16 (``a * cam``, then the slope of the mask
+                           term and ``255 * virt + (255 - a) * cam``)
+17         select          both quotients rounded, ``m`` taken from ``alpha``
+                           or the mask by the boundary test, with
+                           ``17 * conf_c`` for a mask with ``W`` of 0
+18 to 20   blend           slope times ``m`` and 255 times the mask-free term
+                           (cycle 18), ``N`` with half the divisor added
+                           (cycle 19), division by 65,025 and saturation
+                           (cycle 20)
 21         output          FIFO write with bypass to the output register
 =========  ==============  ====================================================
 
@@ -400,6 +417,32 @@ shift   10 ns on both                 1            scan shift
 
 Capture uses the functional clocks and is not a separate timing mode. Both
 modes are timed with 5% on-chip variation on cells and nets.
+
+Speed grades
+------------
+
+Releases 1.0 to 1.2 run at the clocks above. Release 1.3 is the 1.6 GHz
+grade of the function of 1.1, with ``clk`` at 625 ps and ``csr_clk`` at
+1,250 ps, still divided by two from ``clk`` and synchronous to it. The
+ports, pins, supplies and outline are those of 1.1, so the chip can take
+either grade in the same place.
+
+The pipeline of 1.3 is the one in section Pipeline, stage by stage, with
+the same 21 stages, and the FIFO depth of 24 serves both grades. The
+latency in cycles is therefore the same, and only its length in time
+changes.
+
+========  ==========  =======  ===========  ==================  ==================
+Grade     Releases    ``clk``  ``csr_clk``  Latency             Latency limit
+========  ==========  =======  ===========  ==================  ==================
+1.41 GHz  1.0 to 1.2  709 ps   1,418 ps     21 cycles, 14.9 ns  24 cycles, 17.0 ns
+1.6 GHz   1.3         625 ps   1,250 ps     21 cycles, 13.1 ns  24 cycles, 15.0 ns
+========  ==========  =======  ===========  ==================  ==================
+
+The port budgets outside the block keep their values in picoseconds, so at
+625 ps less time is left inside (section Timing margins). The settings
+copy's crossings get one core cycle of 625 ps, and the same 20 ps of pin
+skew is added to their uncertainty.
 
 
 Resets
@@ -588,20 +631,20 @@ one-stage 8x8 products would need more SLVT cells than the 32% limit
 allows. These figures are estimates until placed timing replaces them.
 
 At the ports, the time left inside the block after the outside budget and
-the setup uncertainty is:
+the setup uncertainty is, for both speed grades:
 
-===============  =========  ===============  ==============
-Interface        Period     Outside budget   Inside
-===============  =========  ===============  ==============
-camera           709 ps     285 ps           403 ps
-rendered         709 ps     355 ps           333 ps
-output           709 ps     320 ps           368 ps
-AXI4-Lite        1,418 ps   780 ps           617 ps
-===============  =========  ===============  ==============
+=========  ==============  ================  ================
+Interface  Outside budget  Inside at 709 ps  Inside at 625 ps
+=========  ==============  ================  ================
+camera     285 ps          403 ps            319 ps
+rendered   355 ps          333 ps            249 ps
+output     320 ps          368 ps            284 ps
+AXI4-Lite  780 ps          617 ps of 1,418   449 ps of 1,250
+=========  ==============  ================  ================
 
 A combinational join of the two input streams would leave only
-709 - 285 - 355 - 21 = 48 ps, which is why each stream has its own skid
-buffer and registered ``tready``.
+709 - 285 - 355 - 21 = 48 ps, and nothing at 625 ps, which is why each
+stream has its own skid buffer and registered ``tready``.
 
 Load
 ----
