@@ -247,8 +247,9 @@ if {!$misses} {
             }
         }
 
-        # Route again every other net that the repair left without wires. A repair move that is tried
-        # and undone reconnects its net's pins, and the net loses its wires (114 nets in run S3).
+        # Hold every other net that the repair left without wires to the check after routing. A repair
+        # move that is tried and undone can reconnect a net's pins and drop its wires, and in run S3 114
+        # such nets stayed open until extraction.
         set unwired 0
         foreach net [$block getNets] {
             if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]

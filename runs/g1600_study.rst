@@ -255,7 +255,7 @@ of power at 30% of area. The tool's own help says of the first that a clock near
 missed by it. Q2 changes only these layout settings (``G1600_TRIAL_PRICES`` in ``tools/tools.mk``):
 spare slack is not spent, power is not priced against area, timed placement and repair may copy late
 registers, and the repairs run at high effort. The four went in together, so their separate shares are
-not known. The netlist is Q1's, byte for byte.
+not known from this run (section The four price changes apart). The netlist is Q1's, byte for byte.
 
 At placement, before timing repair, Q2 reads -11.5 ps against Q1's -120.4 ps, and after the tree it
 meets every endpoint with +17.1 ps and hold at FF with +3.12 ps, with 12.3% SLVT (the limit is 32%)
@@ -284,6 +284,38 @@ The SRAM figure rests on the typical-only views and is an estimate.
 After the tree, timing is not the routed figure either. In L1 the flow's summary after the tree read
 -48.8 ps at 709 ps (``4_cts_summary.rpt``), and sign-off read +15.4 ps after global-route repair,
 routing and the ECO stage.
+
+The four price changes apart
+============================
+
+Runs A1 to A4 (``make g1600-apart``) each put one of Q2's four price changes back at its value of 1.2
+on Q2's netlist, through the clock tree, with the same tables and the same power estimate after the
+tree. Setup and hold are the flow's figures after the tree (``4_cts_summary.rpt`` and the study's
+hold table), and A2 missed 625 ps on 3,413 endpoints, with -534 ps TNS, so its power estimate was not
+taken.
+
+===  ===========================  ===========  ==========  =====  ======  ========  ========
+Run  Back at 1.2's value          Setup at SS  Hold at FF  SLVT   Cells   Busy, mW  Idle, mW
+===  ===========================  ===========  ==========  =====  ======  ========  ========
+Q2   none                         +17.1 ps     +3.12 ps    12.3%  91,512  58.10     4.78
+A1   slack spent on power         +16.6 ps     +4.28 ps    18.3%  88,751  57.74     4.80
+A2   power priced at 30% of area  -26.7 ps     +3.52 ps    7.3%   90,008  not run   not run
+A3   no register copies           +17.1 ps     +3.12 ps    12.3%  91,512  58.10     4.78
+A4   normal effort                +15.8 ps     +4.18 ps    18.5%  88,557  57.88     4.85
+===  ===========================  ===========  ==========  =====  ======  ========  ========
+
+Allowing register copies changed nothing: A3's database after the tree equals Q2's in every figure
+above, so the repairs made no copy in Q2. Spending spare slack on power (A1) and normal effort (A4)
+each cost 0.5 and 1.3 ps after the tree and saved 0.36 and 0.22 mW of busy power, with more SLVT cells,
+well under the limit of 32%. The power price (A2) is the one change that 625 ps needs. Release 1.3
+therefore keeps every price of 1.2 except the power price: spare slack spent on power, normal effort,
+no register copies, a fanout limit of 100 and port buffers kept (``G1600_PRICES`` in
+``tools/tools.mk``). Its own runs are in the record *Release 1.3*.
+
+From commit 8b5155d on, ``make g1600-cts`` and the other ``g1600`` layout targets build release 1.3 with
+its own settings (chains stitched after placement, port cells fixed at their pins). Runs Q1 and Q2 were
+made by the targets of commit b450cc0, and A1 to A4 by those of commit b604c10, with the settings of
+the study.
 
 Plan for 1.3
 ============
@@ -354,7 +386,7 @@ What was not run
 * No layout of this study went through detailed routing or extraction, and no sign-off check was run
   on it. The FF hold figures after the tree carry placement parasitics only, and the study's tables
   were not made after global routing.
-* Q2's four price changes were not tried apart.
+* The four price changes were tried apart after the tree only, and not through routing.
 * The power figures are estimates at the clock-tree stage, on a netlist without hold padding after
   routing, with placement parasitics, and with SRAM power from typical-only views.
 * The register counts and areas of the plan are estimates from the RTL's widths, not from a synthesis

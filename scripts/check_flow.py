@@ -33,6 +33,8 @@ def main():
     parser.add_argument("--stage", required=True, choices=[name for name, _, _ in STAGES],
                         help="the last stage that this run must reach")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--slack-later", action="store_true",
+                        help="print the slack and leave it to the timing ECO stage, which its own run of this check holds")
     args = parser.parse_args()
 
     logs = Path(args.logs)
@@ -56,6 +58,9 @@ def main():
             continue
         slack = float(metrics[key])
         row = f"flow_{kind}_slack"
+        if args.slack_later:
+            print(f"check_flow: {stage} {kind} worst slack {slack:.2f} ps: held at the ECO stage")
+            continue
         verdict = "ok" if slack >= 0 else ("listed" if row in listed else "FAIL")
         print(f"check_flow: {stage} {kind} worst slack {slack:.2f} ps: {verdict}")
         if verdict == "FAIL":

@@ -62,10 +62,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
-# The bench runs of the patched copy read its cases through +cases, which names the run
+# The bench runs of the patched copy read its cases through +cases and run at 625 ps through
+# +period_ns, which both name the run
 [power]
 mode = "func"
-workload = "test=workload,cases=cases"
+workload = "test=workload,cases=cases,period_ns=0.625"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
