@@ -253,3 +253,11 @@ g1600-ci:
 	$(MAKE) --no-print-directory g1600-port-check
 	$(MAKE) --no-print-directory g1600-equiv
 	$(MAKE) --no-print-directory g1600-dropin-check
+
+# Correlation of the flow's hold with sign-off's on the final layout, at SS and FF, from the output folder
+# of a sign-off run on it (G1600_HOLD_SIGNOFF), which the ECO stage's hold margin is set from
+G1600_HOLD_SIGNOFF ?= build/signoff/occlusion_blender_g1600
+.PHONY: g1600-hold-correlation
+g1600-hold-correlation:
+	python3 scripts/hold_correlation.py --odb $(G1600_FINAL)/6_final.odb --signoff $(G1600_HOLD_SIGNOFF) --pnr '$(PNR)' \
+		--sdc $(G1600_SDC) --work $(G1600_DIR)/hold_correlation --threads 4

@@ -53,6 +53,39 @@ meet their 320 ps budget, and in shift they have 10 ns. Standard-cell power at t
 falls from 55.10 mW to 48.73 mW (sign-off, TT), and idle standard-cell power from 4.94 mW to
 3.94 mW. The SRAM macros draw the same.
 
+Release 1.3 is the 1.6 GHz grade of the function of 1.1, implemented again from synthesis. Its layout
+is run S4 and its views are in ``views/g1600/``. For release 1.3, read those views in place of the
+others. The abstract is again the drop-in of 1.1, which ``make g1600-dropin-check`` compares pin by pin,
+so the outline, pin, reset and supply sections below hold for 1.3 as they stand.
+
+What changes for the chip:
+
+* The clocks. ``clk`` runs at 625 ps and ``csr_clk`` at 1,250 ps, still divided by two from ``clk``
+  with its rising edges on every other rising edge of ``clk``, and the same 20 ps of pin skew is
+  allowed between them. The port budgets outside the block keep their values in picoseconds.
+* The latency stays 21 cycles, which is 13.1 ns at 625 ps against 14.9 ns at 709 ps, and the limit of
+  24 cycles is 15.0 ns (*Occlusion Blender Interface*, section Measured figures).
+* The Liberty models come from a new layout, so the top must be timed again with them. At a load of
+  4 fF the largest changes against 1.2 are below (``scripts/views/compare_models.py``). The scan outputs'
+  drivers now stand at their pins, which shortens their clock-to-output, and ``scan_in[11]`` asks for
+  more hold time in return for its buffer at the pin.
+
+===========================  ==========================  ==========================  ==========================
+Arc                          SS                          TT                          FF
+===========================  ==========================  ==========================  ==========================
+Clock tree path, ``clk``     +20.3 ps                    +15.7 ps                    +12.9 ps
+Setup of an input            -75.5 ps (``out_tready``)   -53.2 ps (``rnd_tvalid``)   -40.8 ps (``rnd_tvalid``)
+Hold of an input             +61.7 ps (``scan_in[11]``)  +42.0 ps (``scan_in[11]``)  +29.9 ps (``scan_in[11]``)
+Clock to output              -181.5 ps (``scan_out``)    -128.1 ps (``scan_out``)    -100.2 ps (``scan_out``)
+Minimum period, ``csr_clk``  +91.3 ps                    +63.7 ps                    +50.0 ps
+Cell area                    20,377.56 to 20,863.03 um2
+===========================  ==========================  ==========================  ==========================
+
+* Power. Standard-cell power at the sustained workload is 57.53 mW at 625 ps (sign-off, TT, run S4),
+  against 48.73 mW for 1.2 at 709 ps, and idle standard-cell power 4.77 mW against 3.94 mW. The SRAM
+  macros draw 58.02 mW on the instance table at 625 ps, an estimate from their typical-only views, and
+  static IR drop is 0.82% on VDD and 1.03% on VSS, within 3%.
+
 
 Outline and orientation
 =======================

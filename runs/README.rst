@@ -43,6 +43,14 @@ P15   P11, routing reserve 20%, port balance  ECO           +15.0    0        +4
 L1    P15, pins of 1.1, port buffers kept     ECO           +10.5    0        +4.1    0         0     13,230
 Q1    625 ps study, settings of 1.2           global route  -27.0    -14265   +4.4    9         n/a   13,864
 Q2    Q1, layout priced for timing            global route  +16.6    0        +4.4    0         n/a   13,946
+A1    Q2, slack spent on power                clock tree    +16.6    0        +4.3    n/a       n/a   n/a
+A2    Q2, power priced at 30% of area         clock tree    -26.7    -534     +3.5    n/a       n/a   n/a
+A3    Q2, no register copies                  clock tree    +17.1    0        +3.1    n/a       n/a   n/a
+A4    Q2, normal effort                       clock tree    +15.8    0        +4.2    n/a       n/a   n/a
+S1    1.3: prices of 1.2 without power price  ECO           +13.4    0        +4.1    n/a       0     n/a
+S2    S1, stitch after placement, port cells  ECO           +13.9    0        +4.1    0         0     13,709
+S3    S2, hold margin 7 ps in flow and ECO    ECO           +4.0     0        +7.1    n/a       0     n/a
+S4    S2, hold margin 7 ps in the ECO stage   ECO           +13.9    0        +7.1    0         0     13,715
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
@@ -59,7 +67,10 @@ whole ``make lp`` with the changes that ``lp.rst`` gives, and L1 is the layout o
 overflow is that of the flow's global route. Q1 and Q2 are the study of 1.1's function at 625 ps
 (``g1600_study.rst``), made by ``make g1600-grt`` and ``make g1600-trial`` and stopped after global
 routing. Their times are against the 625 ps clock, from the flow's report after global routing, and
-they are not layouts of any release.
+they are not layouts of any release. A1 to A4 take Q2's four price changes apart, one back at its value
+of 1.2 each, and stop after the tree, with the flow's summary after the tree's repair. The S runs are
+release 1.3 at 625 ps, each a whole ``make g1600``, and S4 is its layout, made by ``make g1600``
+(``g1600.rst``). S1 and S3 ran on settings that were changed before they were committed.
 
 RTL freeze
 ==========

@@ -35,6 +35,25 @@ occlusion_blender_eco1,setup_slack_ns,0.027651
 occlusion_blender_eco1,synth_cells,76779
 occlusion_blender_eco1,timed_endpoints,62804
 occlusion_blender_eco1,wire_length_um,545616
+occlusion_blender_g1600,bench_busy_end_ns,810.313
+occlusion_blender_g1600,bench_busy_start_ns,237.813
+occlusion_blender_g1600,bench_idle_end_ns,1850.94
+occlusion_blender_g1600,bench_idle_start_ns,850.938
+occlusion_blender_g1600,bench_latency_cycles,21
+occlusion_blender_g1600,bench_pixels_per_lane_cycle,1
+occlusion_blender_g1600,cell_area_um2,13639.3
+occlusion_blender_g1600,core_area_um2,31886.5
+occlusion_blender_g1600,die_area_um2,33804
+occlusion_blender_g1600,excepted_endpoints,0
+occlusion_blender_g1600,exceptions,2
+occlusion_blender_g1600,hold_slack_ns,0.004637
+occlusion_blender_g1600,period_ns,0.625
+occlusion_blender_g1600,power_mw,135.057
+occlusion_blender_g1600,setup_slack_ns,0.015429
+occlusion_blender_g1600,standard_cell_power_mw,57.5342
+occlusion_blender_g1600,synth_cells,83902
+occlusion_blender_g1600,timed_endpoints,63000
+occlusion_blender_g1600,wire_length_um,547705
 occlusion_blender_lp,bench_busy_end_ns,919.218
 occlusion_blender_lp,bench_busy_start_ns,269.774
 occlusion_blender_lp,bench_idle_end_ns,2099.7

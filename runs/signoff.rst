@@ -2,6 +2,30 @@
 Whole sign-off runs
 ===================
 
+Release 1.3, run S4
+===================
+
+The whole run of ``signoff run signoff/occlusion_blender_g1600.toml --record`` on the layout of S4 (the
+settings of commit 8b5155d, with the flow gate and records of the commits after it) ended in SIGNOFF
+PASS with 31 checks passed, antenna, levels and record not applicable, in about 16 minutes, and wrote
+the 1.3 rows of ``signoff.csv``. It timed both modes at SS, TT and FF at 625 and 1,250 ps, held the
+pins, their order and the outline, and the M8 and M9 straps, equal to the final DEF of 1.1
+(``frozen``), met the goal of 62.5 mW with 57.53 mW of standard cells, and caught the planted faults of
+the drop-in and port cell checks. An earlier whole run on the same layout had named the workload run
+without its period, so power and IR drop could not find it; the configuration now names the run with
+``period_ns=0.625``.
+
+::
+
+   PASS  frozen       5 of 5 items passed, 233 s
+   PASS  slack        36 of 36 items passed, 198 s
+   PASS  power        4 of 4 items passed, 687 s
+   PASS  ir           2 of 2 items passed, 785 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 15 s
+   figures: ... setup_slack_ns=0.015429 hold_slack_ns=0.004637 ... standard_cell_power_mw=57.534
+   SIGNOFF PASS occlusion_blender_g1600: 31 passed; not applicable: antenna, levels, record
+
 Bench with the output cycle and extra case folders
 ==================================================
 
