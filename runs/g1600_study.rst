@@ -310,7 +310,7 @@ each cost 0.5 and 1.3 ps after the tree and saved 0.36 and 0.22 mW of busy power
 well under the limit of 32%. The power price (A2) is the one change that 625 ps needs. Release 1.3
 therefore keeps every price of 1.2 except the power price: spare slack spent on power, normal effort,
 no register copies, a fanout limit of 100 and port buffers kept (``G1600_PRICES`` in
-``tools/tools.mk``). Its own runs are in the record *Release 1.3*.
+``tools/tools.mk``). Its own runs are in the record *Release 1.3: the 1.6 GHz speed grade*.
 
 From commit 8b5155d on, ``make g1600-cts`` and the other ``g1600`` layout targets build release 1.3 with
 its own settings (chains stitched after placement, port cells fixed at their pins). Runs Q1 and Q2 were
