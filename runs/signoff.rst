@@ -2,6 +2,27 @@
 Whole sign-off runs
 ===================
 
+Release runs of all four configurations
+=======================================
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit d8479c4, with an empty build folder,
+rebuilt F2, E1, L1 and S4 bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959 and 794bec17, the
+last equal to the working build of S4) and ended in SIGNOFF PASS with nothing open for all four
+configurations: 1.0 with 30 checks and 17 of 17 faults, 1.1 with 31, 1.2 with 31 and 1.3 with 31 and its
+2 faults, each record check holding its figures to ``signoff.csv``. Every own check of the four layouts
+passed in the same make, which took 107 minutes 21 seconds. The clone lay outside the project's own
+workspace, so the lock check found no locked limits beside it and was not applicable; ``signoff run
+--only lock`` of each configuration in the working checkout passed with 3 of 3 items. ``.ci/run`` on a
+clean clone of the same commit, with an empty home folder, passed in 22 minutes 32 seconds while the
+release make ran.
+
+::
+
+   SIGNOFF PASS occlusion_blender: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS occlusion_blender_eco1: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_lp: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_g1600: 31 passed; not applicable: lock, antenna, levels
+
 Release 1.3, run S4
 ===================
 
