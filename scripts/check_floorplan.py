@@ -26,6 +26,8 @@ WIDE = "fakeram_256x64"
 NARROW = "fakeram7_256x32"
 PASSING_BUFFERS = re.compile(r"(BUF|HB)\w*_ASAP7")
 INVERTERS = re.compile(r"(INV|CKINV)\w*_ASAP7")
+FLOPS = re.compile(r"(SDFH|DFF|DHL|DLL|ASYNC)")
+SPARE = "spare_"
 
 results = []
 
@@ -335,8 +337,13 @@ def follow(design, loads, net, wanted):
 
 def check_scan(design):
     driver, loads = drivers_and_loads(design)
-    flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
-    plain = [name for name, (master, _) in design.components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", master)]
+
+    # Leave out the spare flops, whose clock, scan and data pins are tied low
+    spares = {name for name, (master, _) in design.components.items() if name.startswith(SPARE) and FLOPS.match(master)}
+    print(f"check_floorplan: left out {len(spares)} spare flops ({SPARE}*)", flush=True)
+    functional = {name: master for name, (master, _) in design.components.items() if name not in spares}
+    flops = {name for name, master in functional.items() if master.startswith("SDFH")}
+    plain = [name for name, master in functional.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", master)]
     check("scan flops", bool(flops) and not plain, f"{len(flops)} SDFH flops, {len(plain)} flops without scan")
 
     domain = {}
@@ -394,7 +401,7 @@ def check_scan(design):
         check("scan balance", False, "no core chains")
 
     # Check the scan enable tree
-    enables = {(name, "SE") for name, (master, _) in design.components.items() if master.startswith(("SDFH", "ICG"))}
+    enables = {(name, "SE") for name, master in functional.items() if master.startswith(("SDFH", "ICG"))}
     if "scan_en" not in design.pins:
         check("scan enable tree", False, "no port scan_en")
         return

@@ -11,6 +11,7 @@ PLANNED = 80000
 # At +20% the fixed core would be about 76% full, and at -20% the count is still far above the one-lane 45,000.
 BAND = 0.20
 MACRO_COUNTS = {"fakeram_256x64": 8, "fakeram7_256x32": 5}
+SPARE = "spare_"
 
 
 def main():
@@ -29,6 +30,7 @@ def main():
         masters = collections.Counter()
         unplaced = []
         unknown = set()
+        spares = 0
         for name, master, placed in read_cells(path, "check_instances"):
             kind = classify(master)
             if kind is None:
@@ -38,6 +40,7 @@ def main():
                 continue
             kinds["macro" if kind == "macro" else "standard"] += 1
             masters[master] += 1
+            spares += name.startswith(SPARE)
             if not placed:
                 unplaced.append(name)
         if unknown:
@@ -53,6 +56,10 @@ def main():
         if unplaced:
             print(f"check_instances: {len(unplaced)} instances unplaced, first {unplaced[0]}", flush=True)
         failures += not inside
+
+        # Report the spare cells apart. The band still holds them, because they fill the core like any other cell.
+        print(f"check_instances: {total} placed instances ({total - spares} without {spares} spare cells, {SPARE}*)",
+              flush=True)
 
         # Check the SRAM macros
         found = {master: masters[master] for master in MACROS}

@@ -15,6 +15,7 @@ CLOCKS = ("clk", "csr_clk")
 PORT_SKEW_PS = 30.0
 PORT_SKEW_SHARE = 0.05
 CROSSING_PS = 20.0
+SPARE = "spare_"
 TCL = Path(__file__).resolve().parent / "clock" / "clock_arrivals.tcl"
 
 
@@ -58,7 +59,7 @@ def run_corners(args, work):
         if code != 0:
             errors = [line for line in Path(log.name).read_text().splitlines() if line.startswith("Error")]
             fail(f"the {corner} session ended with {code}: {errors[0] if errors else 'no error line'}")
-        records[corner] = read_record(record)
+        records[corner] = read_record(corner, record)
         print(f"clock_report: {corner} corner read after {time.time() - started:.0f} s", flush=True)
     return records
 
@@ -71,7 +72,7 @@ def number_like(word):
     return True
 
 
-def read_record(path):
+def read_record(corner, path):
     if not path.exists():
         fail(f"{path} was not written")
     periods = {}
@@ -79,6 +80,7 @@ def read_record(path):
     unclocked = []
     ports = collections.defaultdict(set)
     crossings = []
+    spares = set()
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
@@ -88,9 +90,15 @@ def read_record(path):
             periods[words[1]] = float(words[2])
         elif words[0] == "sink" and len(words) == 5 and number_like(words[4]):
             clock, kind, name, arrival = words[1:]
-            sinks[clock][name] = (kind, float(arrival))
+            if name.startswith(SPARE):
+                spares.add(name)
+            else:
+                sinks[clock][name] = (kind, float(arrival))
         elif words[0] == "unclocked" and len(words) >= 3:
-            unclocked.append(f"{words[1]} {words[2]}")
+            if words[2].startswith(SPARE):
+                spares.add(words[2])
+            else:
+                unclocked.append(f"{words[1]} {words[2]}")
         elif words[0] == "port" and len(words) == 3:
             ports[words[1]].add(words[2])
         elif words[0] == "cross" and len(words) == 5:
@@ -101,6 +109,7 @@ def read_record(path):
             fail(f"{path}:{number} cannot be read: {line[:80]}")
     if not ended:
         fail(f"{path} ends early")
+    print(f"clock_report: {corner} corner: left out {len(spares)} spare flops ({SPARE}*)", flush=True)
     return periods, sinks, unclocked, ports, crossings
 
 
