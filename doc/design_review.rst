@@ -11,8 +11,14 @@ found the four faults S1 to S4, which were fixed in *Occlusion Blender
 Specification*. A third round read the plan for a drop-in speed grade at
 625 ps, with up to three added stages, against the bench, the RTL and the
 budgets of release 1.2, and found the five faults G1 to G5. G1 and G4 are
-fixed in the bench. G2, G3 and G5 are taken into the plan of that grade
-(``runs/g1600_study.rst``, section Plan for 1.3) and wait for its RTL.
+fixed in the bench. G2, G3 and G5 were taken into the plan of that grade
+(*Speed-grade study: 1.1's function at 625 ps*, section Plan for 1.3), and
+release 1.3 (run S4) closes them. It needed no added pipeline stage, so it
+keeps the latency of 21 cycles and the output FIFO's ``DEPTH`` of 24. It
+was signed off at 625 ps with the locked limits of the speed grade's
+sign-off configuration (``occlusion_blender_g1600``), whose whole run ended
+in SIGNOFF PASS (*Release 1.3: the 1.6 GHz speed grade*, and *Whole
+sign-off runs*, section Release 1.3, run S4).
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +162,13 @@ fixed in the bench. G2, G3 and G5 are taken into the plan of that grade
        cycle only up to a latency of 23; at 24 the throughput falls below
        1.
      - high
-     - ``DEPTH`` is the latency plus one, 25 at a latency of 24.
+     - ``DEPTH`` is the latency plus one, 25 at a latency of 24. Release
+       1.3 added no stage, and at its latency of 21 cycles ``DEPTH`` 24
+       serves.
      - the credit run of the 625 ps study at latency 21 (``DEPTH`` 22
-       passes, 21 fails); the workload's throughput figure of the deeper
-       pipeline, not yet run
+       passes, 21 fails), and the workload run of release 1.3 (run S4),
+       which gives 21 cycles of latency and a throughput of 1.000 with
+       ``DEPTH`` 24 under the goals of the locked limits
    * - G3
      - The budgets outside the block stay in picoseconds, so the inside
        time of every port falls by 84 ps, and an added stage does not
@@ -169,8 +178,13 @@ fixed in the bench. G2, G3 and G5 are taken into the plan of that grade
      - The slack of each interface is reported at SS and FF before any RTL
        change, and the plan closes them with the port registers' clock
        arrival inside the 30 ps window, hold padding on the short input
-       paths only, and ``out_tready`` kept off clock gate enables.
-     - runs Q1 and Q2 of the 625 ps study, by interface
+       paths only, and ``out_tready`` kept off clock gate enables. Release
+       1.3 met every interface without these levers, so none of them was
+       applied.
+     - runs Q1 and Q2 of the 625 ps study, by interface, and the interfaces
+       of run S4 at SS and FF. Its worst setup path, from ``rnd_tvalid``
+       into the rendered skid buffer, has +15.4 ps at sign-off, and the
+       port-register skew is 26.3 ps against the limit of 30 ps.
    * - G4
      - Every configuration has the twelve bench runs that the sign-off
        command allows, and a new case folder is played by no run, so a
@@ -189,8 +203,11 @@ fixed in the bench. G2, G3 and G5 are taken into the plan of that grade
      - medium
      - Idle standard-cell power at 625 ps is at most 5.60 mW, no more
        energy a cycle than 1.1, beside the 14% ratio.
-     - the limits of the speed grade's sign-off configuration, not yet
-       written; runs Q1 and Q2 estimate 4.73 and 4.78 mW after the tree
+     - the locked limits of the speed grade, whose standard-cell power
+       goal of 62.5 mW run S4 met with 57.53 mW, and the idle-power check
+       at 625 ps, which holds the 14% ratio and read 4.77 mW (8.30%) on S4.
+       No check holds the 5.60 mW cap itself, and S4 lies under it. Runs
+       Q1 and Q2 had estimated 4.73 and 4.78 mW after the tree.
 
 Three smaller points were taken into the plan with the findings. The cell
 area estimate rose from 0.12 to about 0.14 um2 an instance, the skew

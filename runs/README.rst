@@ -96,5 +96,6 @@ Records
 * ``bench.rst``: the gap schedule that the sign-off bench build did not follow, the one-lane build, the
   stripe that takes the row count past 2,048, and the output cycle and extra case folders.
 * ``g1600_study.rst``: 1.1's function at 625 ps through the clock tree, and the plan for 1.3.
+* ``g1600.rst``: release 1.3, the 1.6 GHz speed grade, with runs S1 to S4.
 * ``eco1.rst`` and ``eco1_cases.rst``: ECO 1 on the routed 1.0 database, and its cases.
 * ``signoff.rst``: the whole sign-off runs, first of R2 and then of the final layout.

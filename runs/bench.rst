@@ -21,13 +21,13 @@ One-lane build
 
 The testbench takes its lane count from the define ``OCCLUSION_BLENDER_LANES``, which also sets the
 default of the design's ``LANES`` parameter. Without the define both stay at 2, so the synthesized
-netlist does not change. You build and run the testbench at one lane with
-``BENCH_LANES=1 tb/run_bench.sh``, which runs the workload, stall, bubbles, backpressure and random
-runs. At one lane the core takes a beat pair every second cycle. The workload run therefore expects
-each input beat two cycles after the one before, once the first three beats have filled the skid
-buffers at the full rate. The stall run asserts that ``cam_tready`` and ``rnd_tready`` hold every
-beat of a stripe from the fourth on for exactly one cycle, and that both inputs are held for as many
-cycles as there are such beats. The output matches the committed cases bit for bit, because the
+netlist does not change. You build and run the testbench at one lane with ``make bench-lanes1``
+(``BENCH_LANES=1 tb/run_bench.sh``), which runs the workload, stall, bubbles, backpressure and random
+runs, and which ``make ci`` includes. At one lane the core takes a beat pair every second cycle. The
+workload run therefore expects each input beat two cycles after the one before, once the first three
+beats have filled the skid buffers at the full rate. The stall run asserts that ``cam_tready`` and
+``rnd_tready`` hold every beat of a stripe from the fourth on for exactly one cycle, and that both
+inputs are held for as many cycles as there are such beats. The output matches the committed cases bit for bit, because the
 function is computed per pixel.
 
 =========================  =========  ========
@@ -44,9 +44,10 @@ second pixel, so at one lane the three cycles held in reserve are used up. The f
 stripe in the backpressure run is valid in cycle 24 with ``out_tready`` low. In the stall run the
 1,375 beats past the first three of each stripe were each held for one cycle on both inputs.
 
-The one-lane runs are not part of the sign-off configuration. The sign-off mutant check reads the
-RTL once, at the default lane count, and runs every bench against that two-lane design. With the
-one-lane build added as an extra bench, the check failed before any mutant was run:
+The one-lane runs are the project's own check and not part of the sign-off configuration. The
+sign-off mutant check reads the RTL once, at the default lane count, and runs every bench against that
+two-lane design. With the one-lane build added as an extra bench, the check failed before any mutant
+was run:
 
 ::
 
@@ -209,6 +210,9 @@ the steady pace for the extra case.
 Both faults stand in the sign-off configuration of 1.0 as planted faults of the bench check
 (``tests/faults/bench_output_cycle.patch``, and ``tests/faults/bench_extra_case.patch`` with
 ``tests/faults/case_byte.py``, which writes the changed copy), and ``--only faults`` caught both.
+With this bench the release runs of all three configurations, on clean clones of commits 756045f and
+ec4c841, ended in SIGNOFF PASS with unchanged figures (*Whole sign-off runs*, section Bench with the
+output cycle and extra case folders).
 
 The bench patch of ECO 1 now only adds the far-depth test and sets the flat_edge run's extra case to
 ``far_depth``, in place of its own task for a second case. The far-depth case is therefore played after

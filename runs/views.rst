@@ -108,6 +108,18 @@ Clock to output of ``out_tvalid`` 5 ps larger     ``model ss: clock to output, l
 Camera ``-max`` input delay 5 ps smaller          ``sdc func: delays and budgets: -5.00 ps``
 ================================================  ====================================================
 
+Releases 1.1 to 1.3
+===================
+
+``make eco1-handoff``, ``make lp-handoff`` and ``make g1600-handoff`` build the same views of 1.1, 1.2
+and 1.3 from their final layouts (runs E1, L1 and S4), and ``make eco1-views``, ``make lp-views`` and
+``make g1600-views`` copy the LEF, the models and the SDCs into ``views/eco1/``, ``views/lp/`` and
+``views/g1600/``. The sign-off run of each configuration holds the committed views equal to the built
+ones, and the ``views-check`` target of each release checks them against its layout and the block's
+own timing. ``make lp-dropin-check`` and ``make g1600-dropin-check`` hold the abstracts of 1.2 and 1.3
+equal to that of 1.1 in outline and in every pin, supplies included. The models of 1.2 and 1.3 differ
+from those of 1.1, because the block is implemented anew.
+
 Unchecked
 =========
 
