@@ -74,6 +74,9 @@ include lp.mk
 # Study of the 1.6 GHz speed grade
 include g1600.mk
 
+# Release 1.4, the 1.41 GHz block with spare cells
+include spare.mk
+
 .PHONY: final
 final: gds
 	$(MAKE) --no-print-directory eco
@@ -127,7 +130,7 @@ early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
 ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv views-check early eco1-ci lp-ci \
-	g1600-ci
+	g1600-ci spare-ci
 
 # Own checks on the routed design, the final layout unless CHECKED_RESULTS names another
 CHECKED_RESULTS ?= $(FINAL_RESULTS)
@@ -150,8 +153,8 @@ power-check:
 		--sdc $(CHECKED_RESULTS)/6_final.sdc --spef $(CHECKED_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
 
 # Whole sign-off from a clean checkout: the 1.0 block to its final GDS, ECO 1 on it, the low-power block
-# of 1.2, the 1.6 GHz block of 1.3, the sign-off command on each, and the own checks. SIGNOFF_ARGS takes
-# --release and --record.
+# of 1.2, the 1.6 GHz block of 1.3, the block with spare cells of 1.4, the sign-off command on each, and
+# the own checks. SIGNOFF_ARGS takes --release and --record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
@@ -159,6 +162,7 @@ signoff: final
 	$(MAKE) --no-print-directory eco1 eco1-synth eco1-handoff
 	$(MAKE) --no-print-directory lp lp-handoff
 	$(MAKE) --no-print-directory g1600 g1600-design g1600-handoff
+	$(MAKE) --no-print-directory spare spare-handoff
 	status=0; \
 	signoff run signoff/occlusion_blender.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender || status=1; \
 	signoff run signoff/occlusion_blender_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco1 \
@@ -167,9 +171,12 @@ signoff: final
 		|| status=1; \
 	signoff run signoff/occlusion_blender_g1600.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_g1600 \
 		|| status=1; \
+	signoff run signoff/occlusion_blender_spare.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_spare \
+		|| status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
 		arith-check views-check || status=1; \
 	$(MAKE) --no-print-directory -k eco1-cases-check eco1-equiv eco1-checks || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
 	$(MAKE) --no-print-directory -k g1600-checks || status=1; \
+	$(MAKE) --no-print-directory -k spare-checks || status=1; \
 	exit $$status

@@ -147,6 +147,96 @@ if {$gap >= 10} {
 }
 # Regroup each scan chain by clock leaf, keeping its first and last flop, so that most shift paths join
 # flops of one leaf. Between leaves the skew asks for hold buffers on nearly every scan input.
+#
+# With SCAN_LEAF_ORDER = arrival the leaf groups follow the clock as well as the place: from each group
+# the chain goes on to the group that costs least, at 1 um a micron of distance between their centres
+# and 1 um a picosecond by which the next group's clock comes later, since a later capture clock asks
+# for hold buffers on the hop.
+proc arrival_order {groups} {
+    set pending {}
+    dict for {leaf insts} $groups {
+        set x_sum 0
+        set y_sum 0
+        foreach inst $insts {
+            set box [$inst getBBox]
+            incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set arrival [rise_arrival "[[lindex $insts 0] getName]/CLK"]
+        lappend pending [list $insts [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}] $arrival]
+    }
+    set micron [ord::microns_to_dbu 1.0]
+    set pending [lassign $pending current]
+    set ordered [list [lindex $current 0]]
+    while {[llength $pending]} {
+        set best 0
+        set best_cost inf
+        set index 0
+        foreach candidate $pending {
+            set distance [expr {double(abs([lindex $candidate 1] - [lindex $current 1]) + abs([lindex $candidate 2] - [lindex $current 2])) / $micron}]
+            set cost [expr {$distance + max(0.0, [lindex $candidate 3] - [lindex $current 3])}]
+            if {$cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
+        }
+        set current [lindex $pending $best]
+        set pending [lreplace $pending $best $best]
+        lappend ordered [lindex $current 0]
+    }
+    return $ordered
+}
+
+# With SCAN_CHAIN_END = balanced, end the chain on the flop within 10 um of its last one whose clock
+# comes nearest its clock's mean, because the last flop drives the scan output port and counts in the
+# port-register skew. In the first layout of 1.4 a settings copy flop behind two clock gates ended a
+# chain 33.8 ps after the mean at sign-off.
+proc balanced_end {names} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 10.0]
+    set box [[$block findInst [lindex $names end]] getBBox]
+    set last_x [$box xMin]
+    set last_y [$box yMin]
+    set clock [get_full_name [get_property [get_pins "[lindex $names end]/CLK"] clocks]]
+    set mean [mean_clock_arrival $clock slow]
+    set best [lindex $names end]
+    set best_offset [expr {abs([rise_arrival "$best/CLK"] - $mean)}]
+    foreach name [lrange $names 1 end-1] {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        if {abs([$box xMin] - $last_x) + abs([$box yMin] - $last_y) > $reach || [port_loaded $inst]} {
+            continue
+        }
+        set offset [expr {abs([rise_arrival "$name/CLK"] - $mean)}]
+        if {$offset < $best_offset} {
+            set best $name
+            set best_offset $offset
+        }
+    }
+    if {$best ne [lindex $names end]} {
+        puts [format "cts: chain ends on %s, %.1f ps from the %s mean, in place of %s" $best $best_offset $clock [lindex $names end]]
+    }
+    set index [lsearch -exact $names $best]
+    return [concat [lreplace $names $index $index] [list $best]]
+}
+
+# Tell whether a flop loads an input port through buffers alone, as a synchronizer's first stage does
+proc port_loaded {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
 set record [open $chain_file]
 set chains {}
@@ -157,17 +247,32 @@ close $record
 set record [open $chain_file w]
 set joins 0
 dict for {chain names} $chains {
+    if {[info exists ::env(SCAN_CHAIN_END)] && $::env(SCAN_CHAIN_END) eq "balanced"} {
+        set names [balanced_end $names]
+    }
     set last [lindex $names end]
     set groups {}
     foreach name [lrange $names 0 end-1] {
         set inst [$block findInst $name]
         dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set order [concat {*}[dict values $groups] [list [$block findInst $last]]]
+    if {[info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER) eq "arrival"} {
+        set order [concat {*}[arrival_order $groups] [list [$block findInst $last]]]
+    } else {
+        set order [concat {*}[dict values $groups] [list [$block findInst $last]]]
+    }
     for {set position 1} {$position < [llength $order]} {incr position} {
         set scan_input [[lindex $order $position] findITerm SI]
         $scan_input disconnect
         $scan_input connect [[[lindex $order $position-1] findITerm QN] getNet]
+    }
+    if {[info exists ::env(SCAN_CHAIN_END)] && $::env(SCAN_CHAIN_END) eq "balanced"} {
+        set buffer [$block findInst scan_out_buffer_$chain]
+        set kept [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[[lindex $order end] findITerm QN] getNet]
+        $buffer setDoNotTouch $kept
     }
     foreach inst $order {
         puts $record "$chain [$inst getName]"
@@ -177,12 +282,12 @@ dict for {chain names} $chains {
 close $record
 puts "cts: scan chains regrouped, [dict size $chains] chains with $joins leaf groups"
 
-# Remove the buffers that drove only scan inputs before the regrouping
+# Remove the buffers that drove only scan inputs before the regrouping, but for the spare islands' own
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} {
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm Y] getNet]

@@ -204,9 +204,21 @@ if {!$misses} {
             error "eco: repair removed [expr {[dict size $before] - $kept}] cells, whose nets would keep old wires"
         }
         if {![dict size $changed]} {
-            global_route -end_incremental
-            puts "eco: round $round changed nothing"
-            break
+            set dropped 0
+            foreach net [$block getNets] {
+                if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    incr dropped
+                }
+            }
+            if {!$dropped} {
+                global_route -end_incremental
+                puts "eco: round $round changed nothing"
+                break
+            }
+
+            # Route the nets whose wires a repair move dropped and undid, since extraction would find them
+            # open (nine nets in the first layout of 1.4)
+            puts "eco: round $round changed no cell, but left $dropped nets without wires"
         }
 
         # Legalize the new and resized cells around the rest, locked for the while

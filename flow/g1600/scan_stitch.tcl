@@ -94,11 +94,17 @@ proc u_order {members columns} {
     return $ordered
 }
 
-# Collect the flops of each clock with their centres
+# Collect the flops of each clock with their centres. Spare flops, whose clock is tied low, stay off
+# every chain.
 set flops(clk) {}
 set flops(csr_clk) {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set clock [clock_source [[$inst findITerm CLK] getNet]]
@@ -113,6 +119,7 @@ foreach inst [$block getInsts] {
 foreach clock {clk csr_clk} {
     puts "scan: [llength $flops($clock)] flops on $clock"
 }
+puts "scan: left out $spare_flops spare flops (spare_*)"
 
 # Cut the core clock's flops into upright strips of equal count, one for each chain
 set core_chains [expr {$chain_count - 1}]
@@ -229,12 +236,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $record
 
-# Remove the tie cells and their buffers that no longer drive anything
+# Remove the tie cells and their buffers that no longer drive anything, but for the spare islands
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![tied_low $inst]} {
+        if {[string match spare_* [$inst getName]] || ![tied_low $inst]} {
             continue
         }
         set loads 0
