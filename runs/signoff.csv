@@ -73,3 +73,22 @@ occlusion_blender_lp,standard_cell_power_mw,48.7309
 occlusion_blender_lp,synth_cells,77252
 occlusion_blender_lp,timed_endpoints,63000
 occlusion_blender_lp,wire_length_um,534936
+occlusion_blender_spare,bench_busy_end_ns,919.218
+occlusion_blender_spare,bench_busy_start_ns,269.774
+occlusion_blender_spare,bench_idle_end_ns,2099.7
+occlusion_blender_spare,bench_idle_start_ns,965.304
+occlusion_blender_spare,bench_latency_cycles,21
+occlusion_blender_spare,bench_pixels_per_lane_cycle,1
+occlusion_blender_spare,cell_area_um2,13698.2
+occlusion_blender_spare,core_area_um2,31886.5
+occlusion_blender_spare,die_area_um2,33804
+occlusion_blender_spare,excepted_endpoints,0
+occlusion_blender_spare,exceptions,2
+occlusion_blender_spare,hold_slack_ns,0.002935
+occlusion_blender_spare,period_ns,0.709
+occlusion_blender_spare,power_mw,120.348
+occlusion_blender_spare,setup_slack_ns,0.012334
+occlusion_blender_spare,standard_cell_power_mw,49.2966
+occlusion_blender_spare,synth_cells,77252
+occlusion_blender_spare,timed_endpoints,63000
+occlusion_blender_spare,wire_length_um,543436
