@@ -18,7 +18,12 @@ keeps the latency of 21 cycles and the output FIFO's ``DEPTH`` of 24. It
 was signed off at 625 ps with the locked limits of the speed grade's
 sign-off configuration (``occlusion_blender_g1600``), whose whole run ended
 in SIGNOFF PASS (*Release 1.3: the 1.6 GHz speed grade*, and *Whole
-sign-off runs*, section Release 1.3, run S4).
+sign-off runs*, section Release 1.3, run S4). A fourth round read the plan
+for spare islands in the 1.41 GHz block of release 1.4 against the
+project's own checks, the kit's cells and the floorplan of release 1.2, and
+found the five faults P1 to P5. Release 1.4 (run K5) closes P1, P2 and P5.
+P3 and P4 concern the metal-only ECO that follows 1.4, whose run covers
+them.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +213,67 @@ sign-off runs*, section Release 1.3, run S4).
        at 625 ps, which holds the 14% ratio and read 4.77 mW (8.30%) on S4.
        No check holds the 5.60 mW cap itself, and S4 lies under it. Runs
        Q1 and Q2 had estimated 4.73 and 4.78 mW after the tree.
+   * - P1
+     - Tied spare flops fail the chain stitch and the scan and clock
+       checks: the stitch traces every scan flop's clock and stops on one
+       driven by a TIELO, and the floorplan check and the clock report
+       count about 236 flops without a clock or a chain.
+     - high
+     - Spare cells share the prefix ``spare_``. The stitch, the floorplan
+       check and the clock report leave them out and print how many, and
+       still fail on any other unclocked or unstitched flop.
+     - run K5: the stitch, the floorplan check and the clock report each
+       left out 276 spare flops and passed. The faults
+       ``spare_flop_clock_tied`` (placed DEF) and
+       ``spare_netlist_clock_tied`` (routed netlist) tie one functional
+       flop's clock low, and both checks then fail. Sign-off passed its
+       clock checks with the spare clocks tied low, so no clock gate of
+       their own was needed.
+   * - P2
+     - ECO 1 took 10 AND4, 32 AND2 and 2 inverters. Islands of NAND2,
+       NOR2, inverters, AOI22, OAI22 and XORs alone would need about 96
+       gates from 10 to 18 islands, 45 to 60 um away.
+     - high
+     - Each island adds AND2, OR2, NAND3, NOR3, an AO22 and a third
+       inverter, 21 cells in all.
+     - ``scripts/spare_map.py`` on K5's placement: ECO 1 maps onto 7
+       islands and 92 spare cells, the farthest island edge 23.0 um from
+       the compare-stage registers that ECO 1 feeds
+       (*Release 1.4: spare cells for metal-only fixes*, section ECO 1 on
+       the islands). The metal-only ECO after 1.4 is the run itself.
+   * - P3
+     - A fix flop hung on the nearest free-running leaf loads on invalid
+       cycles where the gated RTL register holds, and one hung on a gated
+       leaf stops while the stripe is idle.
+     - medium
+     - The flop takes a leaf of the same clock gate as the registers it
+       joins, traced through gates and buffers.
+     - not run in 1.4, which has no fix. It is covered by the full
+       equivalence proof of the metal-only ECO that follows 1.4.
+   * - P4
+     - A flop stitched by metal into a chain of 984 breaks the scan
+       balance, one of the other domain breaks its chain's clock, the
+       chain list that the shift simulation reads is stale, and the new
+       hop has no hold padding.
+     - medium
+     - Stitch into a chain of the flop's own domain that holds one flop
+       fewer than the longest, rewrite the chain list, and time shift hold
+       at FF.
+     - not run in 1.4. It is covered by the floorplan check and the scan
+       shift simulation on the final layout of the metal-only ECO that
+       follows 1.4.
+   * - P5
+     - 15 cells in 1.65 um2 need ``xp`` cells, which the flow bars, and the
+       free area is about 23,500 um2 rather than 20,000, so the 10 um reach
+       needs about 118 islands.
+     - medium
+     - Islands of sizes that the flow may use, about 118 of 21 cells.
+     - run K5 and ``make spare-spare-check``: 138 islands of 21 LVT cells
+       without ``xp`` sizes, 2,898 cells in 360.2 um2, the farthest point
+       of the 22,866 um2 of standard-cell area 9.57 um from an island. The
+       grid gives 136 islands and the reach adds 2. There are more than
+       118, because the grid's first and last rows and the macro edges
+       cut islands' reach short.
 
 Three smaller points were taken into the plan with the findings. The cell
 area estimate rose from 0.12 to about 0.14 um2 an instance, the skew

@@ -87,6 +87,43 @@ Cell area                    20,377.56 to 20,863.03 um2
   static IR drop is 0.82% on VDD and 1.03% on VSS, within 3%.
 
 
+Release 1.4 is the block that the chip tapes out at 1.41 GHz: the function of 1.1 at 709 ps, laid out
+again from the netlist of 1.2 with spare cells for later fixes. Its layout is run K5 and its views are
+in ``views/spare/``. For release 1.4, read those views in place of the others. The abstract is again the
+drop-in of 1.1, which ``make spare-dropin-check`` compares pin by pin, so the outline, pin, reset and
+supply sections below hold for 1.4 as they stand, as do the clocks and budgets of 1.2.
+
+What changes for the chip:
+
+* Spare cells. 138 islands of 21 cells (two scan flops and 19 gates, inverters, a buffer and a tie-high
+  and tie-low pair) sit on a grid over the standard-cell area, no point of it more than 10 um from an
+  island. Their inputs are tied, their outputs open, and the flops are on no clock and no chain, so they
+  are on no timed path and draw 0.003 mW of leakage. Every instance is named ``spare_<island>_<cell>``
+  (*Release 1.4: spare cells for metal-only fixes*, in ``runs/spare.rst``).
+* Metal-only fixes. A later fix may change signal wires and vias on M1 to M7 alone. It keeps every cell
+  of the block, spares and fill included, in its place and orientation, and the power straps on M8 and
+  M9, so the base layers and the top two metals of 1.4 serve the fixed block. The fix's own netlist
+  is proved equal to its RTL and delivered with new views.
+* The Liberty models come from a new layout, so the top must be timed again with them. At a load of
+  4 fF the largest changes against 1.2 are below (``scripts/views/compare_models.py``). The scan
+  outputs' drivers stand at their pins, which shortens their clock-to-output, and ``scan_in[11]`` asks
+  for more hold time in return for its buffer at the pin.
+
+===========================  ==========================  ==========================  ==========================
+Arc                          SS                          TT                          FF
+===========================  ==========================  ==========================  ==========================
+Clock tree path, ``clk``     +29.0 ps                    +18.7 ps                    +12.1 ps
+Setup of an input            -72.0 ps (``scan_in[11]``)  -48.6 ps (``scan_in[11]``)  -34.5 ps (``scan_in[11]``)
+Hold of an input             +64.1 ps (``scan_in[11]``)  +43.5 ps (``scan_in[11]``)  +33.1 ps (``scan_in[10]``)
+Clock to output              -125.5 ps (``scan_out``)    -91.4 ps (``scan_out``)     -73.1 ps (``scan_out``)
+Minimum period, ``csr_clk``  +192.3 ps (871.2 ps)        +140.5 ps                   +105.2 ps
+Cell area                    20,377.56 to 20,921.89 um2
+===========================  ==========================  ==========================  ==========================
+
+* Power. Standard-cell power at the sustained workload is 49.30 mW (sign-off, TT, run K5) against
+  48.73 mW for 1.2, within the 49.5 mW of both, and idle standard-cell power 3.91 mW against 3.94 mW.
+  The spares add only their leakage. Static IR drop is 0.72% on VDD and 0.94% on VSS, within 3%.
+
 Outline and orientation
 =======================
 

@@ -51,6 +51,11 @@ S1    1.3: prices of 1.2 without power price  ECO           +13.4    0        +4
 S2    S1, stitch after placement, port cells  ECO           +13.9    0        +4.1    0         0     13,709
 S3    S2, hold margin 7 ps in flow and ECO    ECO           +4.0     0        +7.1    n/a       0     n/a
 S4    S2, hold margin 7 ps in the ECO stage   ECO           +13.9    0        +7.1    0         0     13,715
+K1    1.4: islands, stitch and port cells     ECO           +10.0    0        +4.2    0         0     n/a
+K2    K1, scan enable split, open nets fixed  ECO           +8.9     0        +4.1    n/a       0     13,622
+K3    K2, leaf groups ordered by arrival      ECO           +9.9     0        +4.2    10        0     13,597
+K4    K3, chain ends near the mean, hold 5    ECO           +10.4    0        +5.2    8         0     13,619
+K5    K4 without the order by arrival         ECO           +9.9     0        +5.1    0         0     13,774
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
@@ -70,7 +75,10 @@ routing. Their times are against the 625 ps clock, from the flow's report after 
 they are not layouts of any release. A1 to A4 take Q2's four price changes apart, one back at its value
 of 1.2 each, and stop after the tree, with the flow's summary after the tree's repair. The S runs are
 release 1.3 at 625 ps, each a whole ``make g1600``, and S4 is its layout, made by ``make g1600``
-(``g1600.rst``). S1 and S3 ran on settings that were changed before they were committed.
+(``g1600.rst``). S1 and S3 ran on settings that were changed before they were committed. The K runs are
+release 1.4 with spare islands at 709 ps, each a whole ``make spare`` on the netlist of 1.2, and K5 is
+its layout, made by ``make spare`` (``spare.rst``). K1 to K4 ran on settings that were changed before
+they were committed. Their area includes the 360.2 um2 of spare cells.
 
 RTL freeze
 ==========
@@ -93,6 +101,7 @@ Records
 * ``eco.rst``: the ECO stage on the routed block.
 * ``views.rst``: the hand-off views and their agreement with the block's own timing.
 * ``faults.rst``: the faults planted in the project's own checks.
+* ``spare.rst``: release 1.4, the 1.41 GHz block with spare islands for metal-only fixes.
 * ``bench.rst``: the gap schedule that the sign-off bench build did not follow, the one-lane build, the
   stripe that takes the row count past 2,048, and the output cycle and extra case folders.
 * ``g1600_study.rst``: 1.1's function at 625 ps through the clock tree, and the plan for 1.3.

@@ -90,6 +90,38 @@ this entry was not run by it. Its build script and ``make power-check`` were run
 copy of the project and the build. The check passed clean (9.08%, 241 s) and failed with the fault
 (49.85%, 226 s), with the workload still passing on the netlist.
 
+Release 1.4
+===========
+
+``signoff/occlusion_blender_spare.toml`` plants five faults in the own checks of release 1.4, run by the
+whole sign-off run on K5 (5 of 5 passed in 176 s, *Whole sign-off runs*, section Release 1.4, run K5):
+
+============================  =====================  ===============================================================
+Fault                         Check                  Planted
+============================  =====================  ===============================================================
+spare_pin_moved               spare-dropin-check     ``out_tvalid`` moves in the committed LEF of 1.4.
+spare_input_moved             spare-spare-check      ``spare_0_nand2_0`` A moves from its tie net onto a functional
+                                                     net in the placed DEF.
+spare_island_removed          spare-spare-check      Island 96 is removed from the placed DEF, which leaves a point
+                                                     18.6 um from any island.
+spare_flop_clock_tied         spare-check-floorplan  The first functional scan flop's clock moves onto a TIELO
+                                                     output in the placed DEF.
+spare_netlist_clock_tied      spare-check-static     The same in the routed netlist, which the clock report reads.
+============================  =====================  ===============================================================
+
+The lines that the checks print on them:
+
+::
+
+   check_dropin: FAIL: pin out_tvalid has other shapes or layers
+   FAIL spare inputs: spare_0_nand2_0 A on _016085_
+   FAIL spare distance: 18.58 um ...
+   FAIL flop clocks: sources None
+   clock_report: slow: 1 clock pins without a propagated rising clock, first register core_reset_early$_DFF_P_
+
+The last two show that the floorplan check and the clock report, which leave out the 276 spare flops
+with their clocks tied low, still fail on a functional flop with its clock tied low.
+
 Bench faults
 ============
 

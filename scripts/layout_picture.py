@@ -7,6 +7,7 @@ import re
 import pya
 
 UNITS = [
+    ("spare islands", r"^spare_", 0x000000),
     ("ECO 1 cells", r"^eco1_", 0xe377c2),
     ("lane 0", r"^g_lane\\?\[0\\?\]", 0x1f77b4),
     ("lane 1", r"^g_lane\\?\[1\\?\]", 0x2ca02c),
