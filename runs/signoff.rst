@@ -2,10 +2,27 @@
 Whole sign-off runs
 ===================
 
-Release runs of all four configurations
+Release runs of all five configurations
 =======================================
 
-``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit d8479c4, with an empty build folder,
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 7a1c759, with an empty build folder,
+rebuilt F2, E1, L1, S4 and K5 bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959, 794bec17 and
+96550772, the last equal to the working build of K5) and ended in SIGNOFF PASS with nothing open for
+all five configurations, 1.4 with 31 checks and its 5 faults. Every own check of the five layouts
+passed in the same make, which exited 0 after 2 hours 33 minutes on a shared machine, and the lock
+check was again not applicable outside the workspace. ``.ci/run`` on a clean clone of the same commit,
+with an empty home folder, passed in 35 minutes 3 seconds while the release make ran, above the aim of
+30 minutes. It was not timed alone.
+
+::
+
+   SIGNOFF PASS occlusion_blender: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS occlusion_blender_eco1: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_lp: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_g1600: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_spare: 31 passed; not applicable: lock, antenna, levels
+
+The release run of 1.3 before it, on a clean clone of commit d8479c4, with an empty build folder,
 rebuilt F2, E1, L1 and S4 bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959 and 794bec17, the
 last equal to the working build of S4) and ended in SIGNOFF PASS with nothing open for all four
 configurations: 1.0 with 30 checks and 17 of 17 faults, 1.1 with 31, 1.2 with 31 and 1.3 with 31 and its
