@@ -9,7 +9,7 @@ Release runs of all five configurations
 rebuilt F2, E1, L1, S4 and K5 bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959, 794bec17 and
 96550772, the last equal to the working build of K5) and ended in SIGNOFF PASS with nothing open for
 all five configurations, 1.4 with 31 checks and its 5 faults. Every own check of the five layouts
-passed in the same make, which exited 0 after 2 hours 33 minutes on a shared machine, and the lock
+passed in the same make, which exited 0 after 2 hours 30 minutes on a shared machine, and the lock
 check was again not applicable outside the workspace. ``.ci/run`` on a clean clone of the same commit,
 with an empty home folder, passed in 35 minutes 3 seconds while the release make ran, above the aim of
 30 minutes. It was not timed alone.
