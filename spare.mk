@@ -148,6 +148,14 @@ spare-port-check:
 spare-spare-check:
 	python3 scripts/check_spares.py $(SPARE_RESULTS)/3_place.def $(SPARE_FINAL)/6_final.def
 
+# Island counts of the plan's grid over the floorplan of 1.4, with pruning and with other grid offsets
+.PHONY: spare-grid-study
+spare-grid-study:
+	mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_grid_study.py $(SPARE_RESULTS)/2_floorplan.def $(SPARE_RESULTS)/3_place.def \
+		> $(SPARE_DIR)/grid_study.txt || (cat $(SPARE_DIR)/grid_study.txt; exit 1)
+	grep -v '^check_spares' $(SPARE_DIR)/grid_study.txt
+
 spare-scan-check:
 	python3 scripts/scan_shift.py --simulator '$(NETSIM)' --netlist $(SPARE_FINAL)/6_final.v \
 		--chains $(SPARE_RESULTS)/scan_chains.txt --build $(SPARE_CHECKS_DIR)/scan

@@ -104,6 +104,31 @@ less of the standard-cell area, so the 10 um reach takes about a sixth more. The
 9.57 um, a little above the script's 9.31 um, because the check measures each row's real width and the
 script the wider row. The spares are 3.4% of the final standard cells and 2.7% of their area.
 
+``make spare-grid-study`` (``scripts/spare_grid_study.py``) runs a model of the script's placement on
+K5's floorplan DEF, which gives the flow's 138 islands, and tries pruning and other grid offsets on it.
+The pruning drops an island whenever every sample within the limit of it lies within the limit of
+another, the least covering island first:
+
+.. code-block:: text
+
+   spare_grid_study: 2623 obstacles, 22866 samples, 22772 um2 of rows outside the pin channels, 113.9 islands at one per 200 um2; the flow placed 138
+   Offset (um)  Pruned   Grid  Added  Dropped  Islands  Worst (um)
+   0,0          no        136      2        0      138        9.31
+   0,0          yes       136      2        1      137        9.31
+   5,5          yes       127     15        0      142        9.46
+   0,5          yes       131      7        0      138        9.22
+   5,0          yes       133     10        0      143        9.31
+   10,5         yes       127     11        0      138        9.31
+   2.5,2.5      yes       123     18        0      141        9.45
+   PASS spare_grid_study: the model places the flow's 138 islands
+
+Pruning finds one island whose samples others cover, and no offset gives fewer than 137, so the plan's
+grid needs about 137 islands on this floorplan. The plan's 118 divided the area alone (114 at
+22,772 um2), which leaves out that islands along the core's edges, the macros and the channels cover
+only part of their reach. The islands stay as placed, since one island fewer is not worth a new
+layout. Given the placed DEF of 1.3 (run S4) in place of K5's, the study fails (``the model places
+138 islands and the flow placed 0``), since that layout holds no spares.
+
 Faults show the check failing once: ``spare_input_moved`` moves ``spare_0_nand2_0`` A onto a functional
 net, and ``spare_island_removed`` removes island 96, which leaves a point 18.6 um from any island. Both
 run in the sign-off run's fault check (*Planted faults*).
@@ -303,8 +328,8 @@ Not checked
 
 * No fix was made on the islands. The ECO 1 mapping is on paper, and a routed metal-only fix, its
   clock taps (P3) and its chain hop (P4) are the work of the ECO that follows 1.4.
-* The spare count is above the plan's 118, for the reasons given above. No pruning of islands whose
-  reach others cover was tried.
+* The spare count is above the plan's 118, for the reasons given above. Pruning and other grid offsets
+  were tried on a model of the placement only (``make spare-grid-study``), and saved one island.
 * The placement-stage figure (-93.8 ps with ideal clocks before repair) is outside 5% of the period,
   which is met only after the tree's repair (+18.6 ps).
 * The scan hold cells stay above those of 1.2. Only the one order by arrival was tried.

@@ -162,8 +162,9 @@ class Layout:
                 raise Unreadable(f"cannot read the net '{entry[:80]}' in {path}")
             self.nets[name.group(1)] = pins
 
-        # Keep the hard placement blockages
+        # Keep the placement blockages, and the hard ones apart
         self.hard_blockages = []
+        self.all_blockages = []
         blockage_entries = entries(text, "BLOCKAGES", path)
         for entry in blockage_entries:
             if entry.startswith("- LAYER"):
@@ -171,11 +172,11 @@ class Layout:
             boxes = re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
             if not entry.startswith("- PLACEMENT") or not boxes or "POLYGON" in entry:
                 raise Unreadable(f"cannot read the blockage '{entry[:80]}' in {path}")
-            if "+ SOFT" in entry or "+ PARTIAL" in entry:
-                continue
             for box in boxes:
                 x0, y0, x1, y1 = (int(value) / dbu for value in box)
-                self.hard_blockages.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                self.all_blockages.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                if "+ SOFT" not in entry and "+ PARTIAL" not in entry:
+                    self.hard_blockages.append(self.all_blockages[-1])
 
         progress(f"{len(self.components)} components, {len(self.ports)} ports, {len(self.nets)} nets, "
                  f"{len(self.rows)} rows, {len(blockage_entries)} blockages ({len(self.hard_blockages)} hard) "
