@@ -129,8 +129,54 @@ flow-check:
 early:
 	signoff run signoff/occlusion_blender.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff/early
 
-ci: model-check cases-check arith-check bench bench-lanes1 final check-floorplan flow-check equiv views-check early eco1-ci lp-ci \
-	g1600-ci spare-ci
+# CI runs its jobs two at a time, each job's steps one after another. Every flow keeps its own thread
+# count, so the layouts are those of a serial run. A job waits for the jobs whose results it reads:
+# the generated cases, the patched RTL and its port activity, the netlist of 1.2, and the layout of 1.1
+# that the early sign-off of 1.3 and 1.4 compares with.
+CI_JOBS ?= 2
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=recurse ci-jobs
+
+CI_STEP = $(MAKE) --no-print-directory -j1
+.PHONY: ci-jobs ci-cases ci-function ci-rtl ci-base ci-base-checks ci-eco1 ci-lp-synth ci-lp ci-g1600 ci-g1600-checks \
+	ci-spare ci-spare-checks
+ci-jobs: ci-function ci-base-checks ci-eco1 ci-lp ci-g1600-checks ci-spare-checks
+
+ci-cases:
+	$(CI_STEP) model-check cases-check arith-check
+
+ci-function: ci-cases
+	$(CI_STEP) bench bench-lanes1
+
+ci-rtl: ci-cases
+	$(CI_STEP) $(ECO1_DIR)/design.json $(LP_ACTIVITY)
+
+ci-base: ci-cases
+	$(CI_STEP) final
+
+ci-base-checks: ci-base
+	$(CI_STEP) check-floorplan flow-check equiv views-check early
+
+ci-eco1: ci-base ci-rtl
+	$(CI_STEP) eco1-ci
+
+ci-lp-synth: ci-rtl
+	$(CI_STEP) lp-synth
+
+ci-lp: ci-lp-synth
+	$(CI_STEP) lp-ci
+
+ci-g1600: ci-rtl
+	$(CI_STEP) g1600
+
+ci-g1600-checks: ci-g1600 ci-eco1
+	$(CI_STEP) g1600-ci-checks
+
+ci-spare: ci-lp-synth
+	$(CI_STEP) spare
+
+ci-spare-checks: ci-spare ci-eco1
+	$(CI_STEP) spare-ci-checks
 
 # Own checks on the routed design, the final layout unless CHECKED_RESULTS names another
 CHECKED_RESULTS ?= $(FINAL_RESULTS)

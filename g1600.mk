@@ -248,6 +248,11 @@ g1600-early: $(G1600_DESIGN)
 .PHONY: g1600-ci
 g1600-ci:
 	$(MAKE) --no-print-directory g1600
+	$(MAKE) --no-print-directory g1600-ci-checks
+
+# The checks of that part, once the layout of 1.3 and that of 1.1, which its early sign-off compares, are built
+.PHONY: g1600-ci-checks
+g1600-ci-checks:
 	$(MAKE) --no-print-directory g1600-early
 	$(MAKE) --no-print-directory g1600-flow-check
 	$(MAKE) --no-print-directory g1600-port-check

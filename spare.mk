@@ -210,6 +210,11 @@ spare-hold-correlation:
 .PHONY: spare-ci
 spare-ci:
 	$(MAKE) --no-print-directory spare
+	$(MAKE) --no-print-directory spare-ci-checks
+
+# The checks of that part, once the layout of 1.4 and that of 1.1, which its early sign-off compares, are built
+.PHONY: spare-ci-checks
+spare-ci-checks:
 	$(MAKE) --no-print-directory spare-early
 	$(MAKE) --no-print-directory spare-flow-check
 	$(MAKE) --no-print-directory spare-spare-check
