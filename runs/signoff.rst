@@ -14,6 +14,15 @@ check was again not applicable outside the workspace. ``.ci/run`` on a clean clo
 with an empty home folder, passed in 35 minutes 3 seconds while the release make ran, above the aim of
 30 minutes. It was not timed alone.
 
+CI on commit d079a50, which adds the records to 7a1c759, first stopped after 890 seconds in the layout
+of 1.3 with no space left on the device (``ODB-0172``), while the disk still held the build folders of
+the release and CI clones. With 119 GB free, ``.ci/run`` on a clean clone of the same commit, with an
+empty home folder and alone on the machine, passed in 33 minutes 5 seconds with 3.2 cores busy on
+average. ``make ci`` now runs its jobs two at a time, each flow at its own thread count, and each job
+waits for those whose results it reads. On a clean clone of commit 64f26b0 it passed in 19 minutes 8
+seconds, alone on the machine, with the same 759 pass lines as the serial run and F2, E1, L1, S4 and K5
+bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959, 794bec17 and 96550772).
+
 ::
 
    SIGNOFF PASS occlusion_blender: 30 passed; not applicable: lock, frozen, antenna, levels
