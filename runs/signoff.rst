@@ -5,6 +5,14 @@ Whole sign-off runs
 Release runs of all five configurations
 =======================================
 
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 977fbea, which adds the spare grid
+study, CI in parallel jobs and their records to the commit below, again rebuilt F2, E1, L1, S4 and K5
+bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959, 794bec17 and 96550772) and ended in SIGNOFF
+PASS with nothing open for all five configurations, with the same check counts as below. Every own
+check of the five layouts passed, and the make exited 0 after 2 hours 45 minutes 14 seconds, alone on
+the machine. The lock check was not applicable outside the workspace, and ``signoff lock`` in the
+working checkout passed (LOCK PASS, none of 54 locked files missing or changed).
+
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 7a1c759, with an empty build folder,
 rebuilt F2, E1, L1, S4 and K5 bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959, 794bec17 and
 96550772, the last equal to the working build of K5) and ended in SIGNOFF PASS with nothing open for
