@@ -137,7 +137,8 @@ Offset             Register         Access  Reset value   Fields
 =================  ===============  ======  ============  =============
 0x000              CTRL             RW      0x0000_0000   ``enable``
 0x004              STATUS           R, W1C  0x0000_0000   ``busy``,
-                                                          error flags
+                                                          error flags,
+                                                          ``stripe_done``
 0x008              GEOMETRY         RW      0x0A04_0100   ``row_beats``,
                                                           ``rows``
 0x00C              DEPTH            RW      0x0000_0000   ``bias``,
@@ -185,6 +186,14 @@ offset is unmapped.
      - 3
      - Set when an input discards a beat without ``tuser`` between
        stripes. Write 1 to clear.
+   * - STATUS
+     - ``stripe_done``
+     - 4
+     - From release 1.4.1 (ECO 2). Set at the ``clk`` edge at which ``busy``
+       falls at the end of a stripe, so a read that sees ``busy`` low after a
+       stripe also sees the flag. Write 1 to clear, with the rules of the
+       error flags. In releases 1.0 to 1.4 the bit reads 0 and a write to it
+       does nothing.
    * - GEOMETRY
      - ``row_beats``
      - 8:0
@@ -228,16 +237,19 @@ offset is unmapped.
 GEOMETRY is clamped after the byte strobes have merged the write data
 into the old value, so a write of one byte can also move a field into
 range. Reads return the stored values, so a clamped GEOMETRY field reads
-back as stored. The error flags and ``busy`` are held in the core's clock domain
-and read as levels. They are cleared by the core reset, not by the
-register-file reset.
+back as stored. The error flags, ``stripe_done`` and ``busy`` are held in the
+core's clock domain and read as levels. They are cleared by the core reset, not
+by the register-file reset, which holds the clear requests low. Bits 31:5 of
+STATUS read 0.
 
 AXI4-Lite behaviour
 -------------------
 
 * ``awprot`` and ``arprot`` are ignored.
 * A byte lane whose ``wstrb`` bit is 0 is not written. Clearing a STATUS
-  flag needs ``wstrb[0]`` and the flag's data bit set.
+  flag needs ``wstrb[0]`` and the flag's data bit set: bits 1 to 3 for the
+  error flags, bit 4 for ``stripe_done``. Each flag is cleared on its own, so
+  a write of 0x10 leaves the error flags as they are.
 * A mapped offset answers OKAY (``2'b00``). A read of an unmapped offset
   returns 0 with SLVERR (``2'b10``), and a write to one is dropped with
   SLVERR.
@@ -275,7 +287,24 @@ Where requests meet
    * - A STATUS read around a clear
      - A read performed at the edge of the clearing write returns the flag
        before the clear. A read performed at any later edge sees it
-       cleared, unless a new error has set it again.
+       cleared, unless a new error or stripe end has set it again.
+   * - A stripe end and a write-1-to-clear of ``stripe_done``
+     - As for the error flags: the core clears the flag only in the first
+       core cycle of the request. A stripe end in that cycle wins and the
+       flag stays set; a stripe end in the second core cycle sets it again
+       after the clear. In both cases the flag reads 1 afterwards.
+   * - A stripe end in the core cycle before the clearing write is performed
+     - The flag sets at the edge at which the write is performed, and the
+       clear removes it one core cycle later. A read performed at that edge
+       returns ``busy`` 1 (it samples before the edge) and ``stripe_done`` 0,
+       and a read at any later edge returns ``busy`` 0 and ``stripe_done`` 0,
+       so no read sees that stripe end. Firmware therefore clears only a flag
+       that it has read as 1, as for the error flags.
+   * - A register-file reset and the STATUS flags
+     - The flags and ``busy`` keep their values. The reset holds the clear
+       requests low, so a clearing write that the reset abandons before it
+       is performed clears nothing; a request already raised reaches the
+       core and clears as usual.
    * - A write and a read of one address performed at one ``csr_clk`` edge
      - The read returns the value before the write.
    * - A settings write and a stripe

@@ -225,7 +225,12 @@ Stripe end
    After the last pair (row ``rows - 1``, beat ``row_beats - 1``) is taken,
    no pair is taken until the pipeline and the output FIFO are empty. The
    stripe then ends, ``busy`` falls and the settings copy reloads. A stripe
-   without output ends the same way.
+   without output ends the same way. From release 1.4.1 (ECO 2) the edge at
+   which ``busy`` falls also sets the sticky flag ``stripe_done`` in STATUS,
+   so that firmware that polls STATUS sees every stripe end, even when the
+   next stripe starts before its poll and ``busy`` was low for one
+   ``csr_clk`` cycle only. Releases 1.0 to 1.4 have no such flag, and STATUS
+   bit 4 reads 0 in them.
 
 The output is therefore a function of the two input beat sequences and of
 each stripe's settings alone. Bubbles and backpressure change when beats
@@ -457,7 +462,8 @@ no port accepts a transfer while the logic behind it is in reset.
 Core reset (``rst_n``)
    ``cam_tready``, ``rnd_tready`` and ``out_tvalid`` are low. The skid
    buffers, the pipeline valid bits, the output FIFO, the stripe state and
-   the error flags are cleared, and the stripe in progress is forgotten.
+   the error flags and ``stripe_done`` are cleared, and the stripe in
+   progress is forgotten.
    The next stripe starts at the next pair of ``tuser`` beats, as any
    stripe does. The register file keeps its values, and AXI4-Lite accesses
    go on (STATUS then reads 0).
