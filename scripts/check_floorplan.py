@@ -28,6 +28,7 @@ PASSING_BUFFERS = re.compile(r"(BUF|HB)\w*_ASAP7")
 INVERTERS = re.compile(r"(INV|CKINV)\w*_ASAP7")
 FLOPS = re.compile(r"(SDFH|DFF|DHL|DLL|ASYNC)")
 SPARE = "spare_"
+SPARE_NAME = re.compile(r"spare_(\d+)_\w+$")
 
 results = []
 
@@ -42,17 +43,27 @@ def fail(message):
     sys.exit(1)
 
 
-def lef_sizes(kit):
+def lef_cells(kit):
     sizes = {}
+    directions = {}
     files = glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     files += [os.path.join(kit, "lef", WIDE + ".lef"), os.path.join(kit, "lef", NARROW + ".lef")]
     for path in files:
         text = open(path).read()
         for found in re.finditer(r"^MACRO (\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
             sizes[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+        for macro in re.finditer(r"^MACRO (\S+)\s(.*?)^END \1\s*$", text, re.S | re.M):
+            inputs, outputs = [], []
+            for pin in re.finditer(r"^\s*PIN (\S+)\s(.*?)^\s*END \1\s*$", macro.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                if direction and direction.group(1) == "INPUT":
+                    inputs.append(pin.group(1))
+                elif direction and direction.group(1) == "OUTPUT":
+                    outputs.append(pin.group(1))
+            directions[macro.group(1)] = (inputs, outputs)
     if WIDE not in sizes or NARROW not in sizes:
         fail(f"no macro sizes in {kit}/lef")
-    return sizes
+    return sizes, directions
 
 
 def read_settings(path):
@@ -335,12 +346,30 @@ def follow(design, loads, net, wanted):
     return found
 
 
-def check_scan(design):
+def unused_spare(design, directions, name):
+    """A spare cell is unused while every input is on its own island's tie nets and every output is open."""
+    found = SPARE_NAME.match(name)
+    if not found:
+        return False
+    master = design.master(name)
+    if master not in directions:
+        fail(f"no pin directions for {master} of {name}")
+    inputs, outputs = directions[master]
+    ties = {f"spare_{found.group(1)}_low", f"spare_{found.group(1)}_high"}
+    if any(design.net_of.get((name, pin)) not in ties for pin in inputs):
+        return False
+    return all(design.nets[design.net_of[name, pin]] == [(name, pin)] for pin in outputs if (name, pin) in design.net_of)
+
+
+def check_scan(design, directions):
     driver, loads = drivers_and_loads(design)
 
-    # Leave out the spare flops, whose clock, scan and data pins are tied low
-    spares = {name for name, (master, _) in design.components.items() if name.startswith(SPARE) and FLOPS.match(master)}
-    print(f"check_floorplan: left out {len(spares)} spare flops ({SPARE}*)", flush=True)
+    # Leave out the unused spare flops. A spare flop that an ECO has connected is judged as a functional
+    # flop, so it must be clocked, stitched and on the scan enable tree.
+    named = {name for name, (master, _) in design.components.items() if name.startswith(SPARE) and FLOPS.match(master)}
+    spares = {name for name in named if unused_spare(design, directions, name)}
+    print(f"check_floorplan: left out {len(spares)} unused spare flops ({SPARE}*) and judged "
+          f"{len(named) - len(spares)} used ones as functional flops", flush=True)
     functional = {name: master for name, (master, _) in design.components.items() if name not in spares}
     flops = {name for name, master in functional.items() if master.startswith("SDFH")}
     plain = [name for name, master in functional.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", master)]
@@ -391,7 +420,10 @@ def check_scan(design):
             problem = f"clocks {sorted(map(str, clocks))}, expected {sorted(expected)}"
         check(f"scan chain {chain}", problem is None and bool(members), problem or f"{len(members)} flops on {clocks.pop()}")
 
-    check("scan coverage", visited == flops, f"{len(visited)} of {len(flops)} flops stitched")
+    unstitched = sorted(flops - visited)
+    shown = ", ".join(unstitched[:4]) + (f" and {len(unstitched) - 4} more" if len(unstitched) > 4 else "")
+    check("scan coverage", visited == flops, f"{len(visited)} of {len(flops)} flops stitched"
+          + (f", {shown} on no chain" if unstitched else ""))
     core_lengths = [length for chain, length in lengths.items() if chain != CSR_CHAIN]
     if core_lengths:
         spread = max(core_lengths) - min(core_lengths)
@@ -439,7 +471,7 @@ def main():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         fail("FLOW_HOME is not set")
-    sizes = lef_sizes(os.path.join(flow_home, "platforms", "asap7"))
+    sizes, directions = lef_cells(os.path.join(flow_home, "platforms", "asap7"))
     try:
         settings = read_settings(args.config)
     except OSError as error:
@@ -451,7 +483,7 @@ def main():
     placed = Def(args.placed)
     check_macros(placed, sizes)
     check_pins(placed)
-    check_scan(placed)
+    check_scan(placed, directions)
 
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed", flush=True)

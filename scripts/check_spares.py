@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import glob
 import os
 import re
@@ -21,9 +22,11 @@ ROLES = {
 MASTER_SUFFIX = "_ASAP7_75t_L"
 HIGH_TIED = {"nor2_0", "nor2_1", "nor3", "or2", "oai22"}
 TIES = {"tiehi": ("H", "high"), "tielo": ("L", "low")}
+TIE_ROLES = {level: role for role, (_, level) in TIES.items()}
 SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)$")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 SHOWN = 4
+USED_HEADER = ["instance", "master", "island", "function", "distance_um"]
 
 results = []
 
@@ -273,7 +276,70 @@ def find_islands(layout):
     return islands, strangers
 
 
-def check_layout(layout, cells, site, max_distance, grid):
+def read_used(path):
+    """The ECO's own list of the spares that it uses, by instance."""
+    try:
+        lines = open(path, newline="").read().splitlines()
+    except OSError as error:
+        raise Unreadable(str(error))
+    rows = list(csv.reader(lines))
+    if not rows or [word.strip() for word in rows[0]] != USED_HEADER:
+        raise Unreadable(f"{path} does not begin with the header {','.join(USED_HEADER)}")
+    used = {}
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        found = SPARE_NAME.match(row[0].strip()) if len(row) == len(USED_HEADER) else None
+        try:
+            island = int(row[2])
+            distance = float(row[4])
+        except (IndexError, ValueError):
+            found = None
+        if not found or found.group(2) not in ROLES or int(found.group(1)) != island or not row[3].strip() or distance < 0:
+            raise Unreadable(f"{path}:{number} cannot be read as a spare of its island: {','.join(row)[:80]}")
+        if row[0].strip() in used:
+            raise Unreadable(f"{path}:{number} lists {row[0].strip()} again")
+        used[row[0].strip()] = (row[1].strip(), island, row[3].strip(), distance)
+    return used
+
+
+def unused_spares(layout, cells, spares, spare_pins):
+    """Spares whose inputs are all on their own island's tie nets and whose outputs are open, and tie cells
+    whose net reaches no cell outside their island."""
+    unused = set()
+    for name, (number, role) in spares.items():
+        if role in TIES:
+            pin, level = TIES[role]
+            net = f"spare_{number}_{level}"
+            outside = [inst for inst, _ in layout.nets.get(net, []) if spares.get(inst, (None,))[0] != number]
+            if spare_pins.get((name, pin)) == [net] and not outside:
+                unused.add(name)
+            continue
+        ties = (f"spare_{number}_high", f"spare_{number}_low")
+        cell = cells[layout.components[name][0]]
+        tied = all(len(spare_pins.get((name, pin), [])) == 1 and spare_pins[name, pin][0] in ties for pin in cell.inputs)
+        open_outputs = all(layout.nets[net] == [(name, pin)] for pin in cell.outputs for net in spare_pins.get((name, pin), []))
+        if tied and open_outputs:
+            unused.add(name)
+    return unused
+
+
+def farthest_point(xs, ys, grid, layout, cells, islands):
+    """The sample point farthest from every island, its distance and its nearest island."""
+    boxes, owners, numbers = island_boxes(layout, cells, islands)
+    progress(f"measuring {len(xs)} points on a {grid:g} um grid to {len(numbers)} islands")
+    if len(xs) == 0 or len(boxes) == 0:
+        return None
+    worst = (-1.0, 0, 0)
+    for first, distances in island_distances(xs, ys, boxes, owners, len(numbers)):
+        nearest = distances.min(axis=1)
+        point = int(numpy.argmax(nearest))
+        if nearest[point] > worst[0]:
+            worst = (float(nearest[point]), first + point, numbers[int(numpy.argmin(distances[point]))])
+    return worst, len(numbers)
+
+
+def check_layout(layout, cells, site, max_distance, grid, listing=None):
     islands, strangers = find_islands(layout)
     spares = {name: (number, role) for number, members in islands.items() for role, name in members.items()}
     check("spare names", not strangers and bool(spares),
@@ -330,6 +396,16 @@ def check_layout(layout, cells, site, max_distance, grid):
             if inst in spares:
                 spare_pins[inst, pin].append(net)
 
+    # Tell the used spares by their connections when the ECO gives its list, and judge only the unused ones
+    # below. Without a list every spare must be unused.
+    used = set()
+    judged = spares
+    left_out = ""
+    if listing is not None:
+        used = set(spares) - unused_spares(layout, cells, spares, spare_pins)
+        judged = {name: place for name, place in spares.items() if name not in used}
+        left_out = f", {len(used)} used spares left out"
+
     tie_problems = []
     for number, members in sorted(islands.items()):
         for role, (pin, level) in TIES.items():
@@ -352,6 +428,8 @@ def check_layout(layout, cells, site, max_distance, grid):
     for number in sorted(islands):
         for level in ("high", "low"):
             net = f"spare_{number}_{level}"
+            if islands[number].get(TIE_ROLES[level]) in used:
+                continue
             if net not in layout.nets:
                 reach_problems.append(f"no net {net}")
                 continue
@@ -360,13 +438,14 @@ def check_layout(layout, cells, site, max_distance, grid):
             if outside:
                 reach_problems.append(f"{net} reaches {listed(outside)}")
     check("tie nets", not reach_problems,
-          "; ".join(reach_problems[:SHOWN]) if reach_problems else f"{tie_nets} tie nets, each within its own island")
+          "; ".join(reach_problems[:SHOWN]) if reach_problems else
+          f"{tie_nets} tie nets, each within its own island{left_out}")
 
     # Check the inputs and their tie levels
     off = []
     wrong_level = []
     inputs = 0
-    for name, (number, role) in sorted(spares.items()):
+    for name, (number, role) in sorted(judged.items()):
         if role in TIES:
             continue
         expected = f"spare_{number}_{'high' if role in HIGH_TIED else 'low'}"
@@ -379,7 +458,7 @@ def check_layout(layout, cells, site, max_distance, grid):
                 wrong_level.append(f"{name} {pin} on {nets[0]}")
     check("spare inputs", inputs > 0 and not off,
           f"{listed(off)}, {len(off)} of {inputs} inputs off their own island's tie nets" if off else
-          f"{inputs} inputs, each on a tie net of its own island")
+          f"{inputs} inputs, each on a tie net of its own island{left_out}")
     check("tie levels", inputs > 0 and not wrong_level,
           f"{listed(wrong_level)}, {len(wrong_level)} of {inputs} inputs on the wrong tie level" if wrong_level else
           "NOR, OR and OAI inputs high, every other input low")
@@ -387,7 +466,7 @@ def check_layout(layout, cells, site, max_distance, grid):
     # Check that the outputs are open
     driven = []
     outputs = 0
-    for name, (number, role) in sorted(spares.items()):
+    for name, (number, role) in sorted(judged.items()):
         if role in TIES:
             continue
         for pin in cells[layout.components[name][0]].outputs:
@@ -396,29 +475,62 @@ def check_layout(layout, cells, site, max_distance, grid):
                 if layout.nets[net] != [(name, pin)]:
                     driven.append(f"{name} {pin} on {net}")
     check("spare outputs", outputs > 0 and not driven,
-          f"{listed(driven)}, {len(driven)} of {outputs} outputs not open" if driven else f"{outputs} outputs, all open")
+          f"{listed(driven)}, {len(driven)} of {outputs} outputs not open" if driven else
+          f"{outputs} outputs, all open{left_out}")
 
     loose = [f"{name} {layout.components[name][1]}" for name in spares if layout.components[name][1] != "FIXED"]
     check("spare placement", not loose, f"{listed(loose)}, {len(loose)} of {len(spares)} not FIXED" if loose else
           f"all {len(spares)} FIXED")
 
+    # Check the used spares against the ECO's list, and count the stock left
+    if listing is not None:
+        listed_spares, list_name = listing
+        for name in sorted(used):
+            master = layout.components[name][0].replace(MASTER_SUFFIX, "")
+            entry = listed_spares.get(name)
+            use = f"{entry[2]}, {entry[3]:g} um" if entry else "not listed"
+            progress(f"used {name} {master} in island {spares[name][0]}: {use}")
+        unlisted = sorted(used - set(listed_spares))
+        problems = []
+        for name, (master, island, _, _) in sorted(listed_spares.items()):
+            if name not in spares:
+                problems.append(f"{name} of {list_name} is no spare cell here")
+                continue
+            found = layout.components[name][0].replace(MASTER_SUFFIX, "")
+            if master.replace(MASTER_SUFFIX, "") != found:
+                problems.append(f"{name} is {found}, listed as {master}")
+            if name not in used:
+                problems.append(f"{name} is listed but unused")
+        details = ([f"{listed(unlisted)} used but not listed in {list_name}"] if unlisted else []) + problems
+        check("used spares", not details, "; ".join(details[:SHOWN]) if details else
+              f"{len(used)} used, each listed in {list_name}")
+        stock = collections.Counter(layout.components[name][0].replace(MASTER_SUFFIX, "")
+                                    for name in spares if name not in used)
+        progress(f"stock: {len(spares) - len(used)} unused spares "
+                 f"({', '.join(f'{count} {kind}' for kind, count in sorted(stock.items()))})")
+
     # Measure the standard-cell area to the nearest island
     xs, ys = sample_points(layout, grid)
-    boxes, owners, numbers = island_boxes(layout, cells, islands)
-    progress(f"measuring {len(xs)} points on a {grid:g} um grid to {len(numbers)} islands")
-    if len(xs) == 0 or len(boxes) == 0:
+    farthest = farthest_point(xs, ys, grid, layout, cells, islands)
+    if farthest is None:
         check("spare distance", False, "no sample points or no placed island")
         return
-    worst = (-1.0, 0, 0)
-    for first, distances in island_distances(xs, ys, boxes, owners, len(numbers)):
-        nearest = distances.min(axis=1)
-        point = int(numpy.argmax(nearest))
-        if nearest[point] > worst[0]:
-            worst = (float(nearest[point]), first + point, numbers[int(numpy.argmin(distances[point]))])
-    distance, point, island = worst
+    distance, point, island = farthest[0]
     check("spare distance", distance <= max_distance,
           f"{distance:.2f} um from ({xs[point]:.2f}, {ys[point]:.2f}) to island {island} (at most {max_distance:g} um), "
           f"{len(xs) * grid * grid:.0f} um2 sampled on a {grid:g} um grid")
+
+    # Measure the reach of the islands that the ECO left whole. It is no check, since a fix spends the
+    # islands nearest its own cells.
+    if listing is not None:
+        whole = {number: members for number, members in islands.items() if not used & set(members.values())}
+        farthest = farthest_point(xs, ys, grid, layout, cells, whole)
+        if farthest is None:
+            progress("no island is left whole")
+            return
+        (distance, point, island), count = farthest
+        progress(f"reach of the {count} whole islands of {len(islands)}: {distance:.2f} um from "
+                 f"({xs[point]:.2f}, {ys[point]:.2f}) to island {island}")
 
     # Report the spares' share of the placed standard cells
     standard = [(name, cells[master]) for name, (master, status, *_) in layout.components.items()
@@ -436,6 +548,7 @@ def main():
     parser.add_argument("def_files", nargs="+", help="placed or final DEF")
     parser.add_argument("--max-distance", type=float, default=10.0, help="largest distance to the nearest island, um")
     parser.add_argument("--grid", type=float, default=1.0, help="sample pitch of the standard-cell area, um")
+    parser.add_argument("--used", help="the ECO's list of the spares that it uses (CSV)")
     args = parser.parse_args()
     if not 0 < args.grid <= 1.0:
         parser.error("--grid must be above 0 and at most 1 um")
@@ -450,6 +563,14 @@ def main():
         print(f"FAIL check_spares: {error}", flush=True)
         sys.exit(1)
     progress(f"{len(cells)} masters read from {flow_home}/platforms/asap7/lef")
+    listing = None
+    if args.used:
+        try:
+            listing = (read_used(args.used), os.path.basename(args.used))
+        except Unreadable as error:
+            print(f"FAIL check_spares: {error}", flush=True)
+            sys.exit(1)
+        progress(f"{len(listing[0])} used spares listed in {args.used}")
 
     for path in args.def_files:
         try:
@@ -457,7 +578,7 @@ def main():
         except Unreadable as error:
             check("DEF read", False, str(error))
             continue
-        check_layout(layout, cells, site, args.max_distance, args.grid)
+        check_layout(layout, cells, site, args.max_distance, args.grid, listing)
 
     failed = results.count(False)
     progress(f"{len(results) - failed} passed, {failed} failed ({', '.join(os.path.basename(path) for path in args.def_files)})")

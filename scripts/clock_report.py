@@ -4,6 +4,7 @@
 import argparse
 import collections
 import os
+import re
 import statistics
 import subprocess
 import sys
@@ -16,6 +17,8 @@ PORT_SKEW_PS = 30.0
 PORT_SKEW_SHARE = 0.05
 CROSSING_PS = 20.0
 SPARE = "spare_"
+SPARE_INSTANCE = re.compile(r"^\s*(\S+)\s+(spare_(\d+)_\w+)\s*\(([^;]*)\);", re.M)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
 TCL = Path(__file__).resolve().parent / "clock" / "clock_arrivals.tcl"
 
 
@@ -30,7 +33,51 @@ def fail(message):
     sys.exit(1)
 
 
-def run_corners(args, work):
+def unused_spares(netlist, flow_home):
+    """Spare cells whose inputs are all on their own island's tie nets and whose outputs drive nothing."""
+    text = Path(netlist).read_text()
+    uses = collections.Counter(net for _, net in CONNECTION.findall(text))
+
+    # Count a port or an assignment as one more use of its net
+    ports = set()
+    for declaration in re.findall(r"^\s*(?:input|output|inout)\b([^;]*);", text, re.M):
+        ports.update(re.findall(r"\\\S+|[A-Za-z_][\w$]*", re.sub(r"\[[^\]]*\]", " ", declaration)))
+    for assignment in re.findall(r"^\s*assign\b([^;]*);", text, re.M):
+        uses.update(re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", assignment))
+    for net in list(uses):
+        if net.split("[")[0] in ports:
+            uses[net] += 1
+    spares = SPARE_INSTANCE.findall(text)
+
+    # Read the pin directions of the spares' masters
+    lef_files = sorted((Path(flow_home) / "platforms" / "asap7" / "lef").glob("asap7sc7p5t_28_*_1x_220121a.lef"))
+    lef = "".join(path.read_text() for path in lef_files)
+    directions = {}
+    for master in {master for master, _, _, _ in spares}:
+        body = re.search(r"^MACRO %s\s(.*?)^END %s\s*$" % (re.escape(master), re.escape(master)), lef, re.S | re.M)
+        if not body:
+            fail(f"no LEF macro {master} for the spare cells")
+        directions[master] = {pin: direction for pin, direction in
+                              re.findall(r"^\s*PIN (\S+)\s+DIRECTION (\w+)", body.group(1), re.M)}
+
+    # Judge the cells with inputs, which leaves out the tie cells
+    unused = set()
+    judged = 0
+    for master, name, island, body in spares:
+        ties = (f"spare_{island}_low", f"spare_{island}_high")
+        nets = dict(CONNECTION.findall(body))
+        inputs = [pin for pin, direction in directions[master].items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in directions[master].items() if direction == "OUTPUT"]
+        if not inputs:
+            continue
+        judged += 1
+        if all(nets.get(pin) in ties for pin in inputs) and all(uses[nets[pin]] <= 1 for pin in outputs if nets.get(pin)):
+            unused.add(name)
+    print(f"clock_report: {len(unused)} of {judged} spare cells ({SPARE}*) unused, tie cells left out", flush=True)
+    return unused
+
+
+def run_corners(args, work, unused):
     library_dir = Path(args.flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
     if not library_dir.is_dir():
         fail(f"no library folder {library_dir}")
@@ -59,7 +106,7 @@ def run_corners(args, work):
         if code != 0:
             errors = [line for line in Path(log.name).read_text().splitlines() if line.startswith("Error")]
             fail(f"the {corner} session ended with {code}: {errors[0] if errors else 'no error line'}")
-        records[corner] = read_record(corner, record)
+        records[corner] = read_record(corner, record, unused)
         print(f"clock_report: {corner} corner read after {time.time() - started:.0f} s", flush=True)
     return records
 
@@ -72,7 +119,7 @@ def number_like(word):
     return True
 
 
-def read_record(corner, path):
+def read_record(corner, path, unused):
     if not path.exists():
         fail(f"{path} was not written")
     periods = {}
@@ -81,6 +128,7 @@ def read_record(corner, path):
     ports = collections.defaultdict(set)
     crossings = []
     spares = set()
+    used = set()
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split()
@@ -90,15 +138,19 @@ def read_record(corner, path):
             periods[words[1]] = float(words[2])
         elif words[0] == "sink" and len(words) == 5 and number_like(words[4]):
             clock, kind, name, arrival = words[1:]
-            if name.startswith(SPARE):
+            if name in unused:
                 spares.add(name)
-            else:
-                sinks[clock][name] = (kind, float(arrival))
+                continue
+            if name.startswith(SPARE):
+                used.add(name)
+            sinks[clock][name] = (kind, float(arrival))
         elif words[0] == "unclocked" and len(words) >= 3:
-            if words[2].startswith(SPARE):
+            if words[2] in unused:
                 spares.add(words[2])
-            else:
-                unclocked.append(f"{words[1]} {words[2]}")
+                continue
+            if words[2].startswith(SPARE):
+                used.add(words[2])
+            unclocked.append(f"{words[1]} {words[2]}")
         elif words[0] == "port" and len(words) == 3:
             ports[words[1]].add(words[2])
         elif words[0] == "cross" and len(words) == 5:
@@ -109,7 +161,8 @@ def read_record(corner, path):
             fail(f"{path}:{number} cannot be read: {line[:80]}")
     if not ended:
         fail(f"{path} ends early")
-    print(f"clock_report: {corner} corner: left out {len(spares)} spare flops ({SPARE}*)", flush=True)
+    print(f"clock_report: {corner} corner: left out {len(spares)} unused spare flops ({SPARE}*) and judged "
+          f"{len(used)} used ones as functional registers", flush=True)
     return periods, sinks, unclocked, ports, crossings
 
 
@@ -219,7 +272,8 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    records = run_corners(args, work)
+    unused = unused_spares(args.netlist, args.flow_home)
+    records = run_corners(args, work, unused)
     rows = []
     failures = []
     summary = {}
