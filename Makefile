@@ -77,6 +77,9 @@ include g1600.mk
 # Release 1.4, the 1.41 GHz block with spare cells
 include spare.mk
 
+# Release 1.4.1, ECO 2 in the metal layers of 1.4
+include eco2.mk
+
 .PHONY: final
 final: gds
 	$(MAKE) --no-print-directory eco
@@ -139,8 +142,8 @@ ci:
 
 CI_STEP = $(MAKE) --no-print-directory -j1
 .PHONY: ci-jobs ci-cases ci-function ci-rtl ci-base ci-base-checks ci-eco1 ci-lp-synth ci-lp ci-g1600 ci-g1600-checks \
-	ci-spare ci-spare-checks
-ci-jobs: ci-function ci-base-checks ci-eco1 ci-lp ci-g1600-checks ci-spare-checks
+	ci-spare ci-spare-checks ci-eco2
+ci-jobs: ci-function ci-base-checks ci-eco1 ci-lp ci-g1600-checks ci-spare-checks ci-eco2
 
 ci-cases:
 	$(CI_STEP) model-check cases-check arith-check
@@ -177,6 +180,9 @@ ci-spare: ci-lp-synth
 
 ci-spare-checks: ci-spare ci-eco1
 	$(CI_STEP) spare-ci-checks
+
+ci-eco2: ci-spare ci-rtl
+	$(CI_STEP) eco2-ci
 
 # Own checks on the routed design, the final layout unless CHECKED_RESULTS names another
 CHECKED_RESULTS ?= $(FINAL_RESULTS)
