@@ -221,3 +221,14 @@ spare-ci-checks:
 	$(MAKE) --no-print-directory spare-port-check
 	$(MAKE) --no-print-directory spare-equiv
 	$(MAKE) --no-print-directory spare-dropin-check
+
+# Origin of the hold cells of 1.4 against 1.2: the repair that added each, the tree branch that clocks its
+# end and the skew there, from the final layouts, the layouts before the ECO stage and the trees' databases
+SPARE_ORIGIN_DIR = $(SPARE_DIR)/hold_origin
+.PHONY: spare-hold-origin
+spare-hold-origin:
+	mkdir -p $(SPARE_ORIGIN_DIR)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 scripts/hold_cell_origin.py --pnr '$(PNR) -threads 4' \
+		--work $(SPARE_ORIGIN_DIR) --layout L1 $(LP_RESULTS) $(LP_FINAL) --layout K5 $(SPARE_RESULTS) $(SPARE_FINAL) \
+		> $(SPARE_ORIGIN_DIR)/tables.txt || { tail -5 $(SPARE_ORIGIN_DIR)/tables.txt; exit 1; }
+	grep -v '^hold_cell_origin: [LK][0-9]:' $(SPARE_ORIGIN_DIR)/tables.txt

@@ -251,6 +251,84 @@ Functional  584         407         801
 All         1,120       1,208       1,635
 ==========  ==========  ==========  ==========
 
+Where the extra hold cells come from
+------------------------------------
+
+``make spare-hold-origin`` (``scripts/hold_cell_origin.py``) times L1 and K5 at FF and SS with
+``constraints/func.sdc`` in three states: the final layout on its SPEF, the layout before the ECO stage,
+and the tree's database with its hold cells taken out and the wires estimated from the placement, as the
+tree step's repair saw it. The repair that added each cell is read from the databases after the tree and
+after global routing, and agrees with the repair logs (992 and 1,528 hold buffers at the tree, 111 and 84
+at global routing, 17 and 23 in the ECO stage). The functional and crossing shares come from the tree
+step's repair:
+
+===========  ========  ========  ========  ========  ========  ========  ======
+Class        L1 tree   L1 GRT    L1 ECO    K5 tree   K5 GRT    K5 ECO    Change
+===========  ========  ========  ========  ========  ========  ========  ======
+Functional   490       81        13        759       38        4         +217
+Crossing     357       11        0         474       4         4         +114
+Scan         75        15        3         223       39        15        +184
+All          992       111       17        1,528     84        23        +515
+===========  ========  ========  ========  ========  ========  ========  ======
+
+After building the tree, the tree step hangs the clock buffer of each of the 13 SRAM macros on the tree
+net that clocks its pin nearest 30 ps before the registers' mean. In K5, 12 of them went on
+``clknet_leaf_0_clk``, the net of one of the five branches below the root (``clkbuf_leaf_0_clk``, 2,848
+registers, among them 285 of the 399 settings copy flops, both input skid buffers and the western
+lanes). L1 put 6 of its 13 on the counterpart branch, whose 3,749 registers hold no settings copy flop.
+The load of the buffers and of their wires to the macro edges makes that branch late:
+
+==========================================  ==============  ==============
+Branch with the SRAM clock buffers          L1              K5
+==========================================  ==============  ==============
+Tree estimate, from the clk mean, FF / SS   +3.5 / +10.1    +12.5 / +24.9
+Same without the SRAM clock buffers         -1.4 / -0.6     -0.4 / -0.9
+Final layout, FF / SS                       +4.2 / +10.4    +10.3 / +21.5
+Other branches, final, FF                   -2.7 to 0.0     -3.7 to -2.2
+==========================================  ==============  ==============
+
+Without the SRAM buffers every branch of either tree lies within 2.3 ps of the mean, so the tree
+itself is balanced between its branches. The spare islands, the port cells and the leaf clustering (611
+leaves against 594) add no skew between branches.
+
+The extra functional cells are on paths from the other branches into the late one. Ends that it clocks
+take 438 cells on register paths in K5 against 245 in L1 (+193), with the capture clock at 172.1 ps
+against launch at 135.7 ps at FF (skew +36.5 ps, +62.4 ps at SS), where L1 has 163.0 and 132.6 ps
+(+30.4 ps, +49.2 ps at SS). The other branches' ends take 180 cells against 189. By group they are the
+lane taps (``g_tap``, +114), ``u_class_sum`` into ``u_class_mean`` (+69), ``u_rndbuf`` into the lanes
+(+53, its registers clocked 12.4 ps before the mean in K5 and 3.2 ps after it in L1),
+``u_center_color_14`` (+44) and ``u_rendered_14`` (+29), less ``u_column_feed`` into the window (-53) and
+``u_compare_stage`` (-32). Another 33 cells (183 against 150) sit inside the logic of the input ports'
+paths into ``u_cam_skid`` and ``u_rnd_skid``, which are on the late branch (12.7 and 11.4 ps after the
+mean at FF against 8.1 and 8.2 ps). ``scripts/hold_buffers.tcl`` counts these as functional, because
+their load is a gate and not the flop.
+
+Every crossing cell is on a path from ``u_csr_regfile`` to ``u_settings_copy``. The balance of
+``csr_clk`` against the settings copy meets the copy's mean (register file minus copy 0.2 ps at FF on
+K5). But in K5 the copy is split between the late branch (285 flops) and ``clknet_leaf_1_clk`` (114),
+so the register file is clocked between the two halves. The ends on the late branch have 26.7 ps of
+skew at FF (launch 149.9 ps, capture 176.6 ps) and -19.5 ps of slack before the repair, and take 413
+cells on 261 ends. The rest of the copy takes 69 cells on 69 ends (11.1 ps). In L1 the copy lies on two
+balanced branches, with 17.0 ps of skew and -9.6 ps before the repair (368 cells on 355 ends). The copy
+is placed in the east next to the register file in L1 (centre at 150.8, 51.2 um) and across the middle
+in K5 (79.5, 58.3 um, from 17 to 135 um in x), which puts most of it on the SRAM buffers' branch.
+
+The ECO stage's margin accounts for few cells. Before the stage, K5 had 8 ends under 4 ps at FF and 21
+under 5 ps. Of its 23 cells, 7 went to ends under 4 ps and 15 to ends that met 4 ps, which the margin
+alone pads (one end was not found again). Only 5 of those 15 are functional or crossing. L1 had 43 ends under 5 ps before
+its own ECO stage. Global routing's repair added fewer cells in K5 than in L1 (84 against 111).
+
+To win these cells back, a later layout should keep the SRAM clock buffers off the register branches:
+a branch of their own from the root, or no more than a few on any one net, or a new balance of the tree
+after they are added. With the late branch back at the mean, its ends would see the skew of the other
+branches, which holds about 193 functional, 33 port-path and 114 crossing cells, some 340 of the 515.
+Placing the settings copy beside the register file, as in L1, would also keep the crossings on one
+branch.
+
+Not checked. No layout was built with the SRAM clock buffers moved, so the cells that a fix wins are
+estimated from the arrivals and not from a run. Why the placement moved the settings copy west (the
+islands, the port cells of 1.3 or the chain order) was not isolated.
+
 Power
 =====
 
