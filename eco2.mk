@@ -115,3 +115,22 @@ eco2-ci:
 	$(MAKE) --no-print-directory eco2-route
 	$(MAKE) --no-print-directory eco2-check-floorplan
 	$(MAKE) --no-print-directory eco2-spare-check
+
+# Timing of the routed fix and of K5 with the same script, at SS and FF on every end, with the paths into
+# and out of the used spare flops
+ECO2_TIMING_DIR = $(ECO2_DIR)/timing
+.PHONY: eco2-timing
+eco2-timing:
+	mkdir -p $(ECO2_TIMING_DIR)/K5 $(ECO2_TIMING_DIR)/eco2
+	echo "instance,master,island,function,distance_um" > $(ECO2_TIMING_DIR)/K5/no_spares.csv
+	for layout in K5 eco2; do \
+		if [ $$layout = K5 ]; then def=$(SPARE_FINAL)/6_final.def; list=$(ECO2_TIMING_DIR)/K5/no_spares.csv; \
+		else def=$(ECO2_DEF); list=$(ECO2_SPARE_LIST); fi; \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/spare/config.mk \
+			WORK_HOME=$(abspath $(ECO2_TIMING_DIR))/flow FLOW_VARIANT=eco2_timing_$$layout NUM_CORES=4 run \
+			RUN_SCRIPT=flow/eco2/timing.tcl RUN_LOG_NAME_STEM=timing OPENROAD_CMD='$(PNR) -no_init -threads 4' \
+			ECO2_TIMING_DEF=$(abspath .)/$$def ECO2_TIMING_DIR=$(abspath $(ECO2_TIMING_DIR))/$$layout \
+			ECO2_SPARE_LIST=$(abspath .)/$$list > $(ECO2_TIMING_DIR)/$$layout/timing.log 2>&1 \
+			|| { tail -20 $(ECO2_TIMING_DIR)/$$layout/timing.log; exit 1; }; \
+		echo "eco2-timing: $$layout"; grep '^eco2:' $(ECO2_TIMING_DIR)/$$layout/timing.log; \
+	done

@@ -23,7 +23,10 @@ for spare islands in the 1.41 GHz block of release 1.4 against the
 project's own checks, the kit's cells and the floorplan of release 1.2, and
 found the five faults P1 to P5. Release 1.4 (run K5) closes P1, P2 and P5.
 P3 and P4 concern the metal-only ECO that follows 1.4, whose run covers
-them.
+them. A fifth round read the plan of that ECO (ECO 2, release 1.4.1, the
+stripe-done flag) and found the six faults D1 to D6. ECO 2 is not finished
+(*ECO 2: a stripe-done flag in STATUS*), so the table gives what covers each
+of them so far, and P3 and P4 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -274,6 +277,60 @@ them.
        grid gives 136 islands and the reach adds 2. There are more than
        118, because the grid's first and last rows and the macro edges
        cut islands' reach short.
+   * - D1
+     - A used spare flop keeps its ``spare_`` name, so checks that skip the
+       name let it off every chain and out of the clock report.
+     - high
+     - Decide spare or functional by connection, and list the used spares
+       against the ECO's own list.
+     - ``make eco2-check-floorplan`` and ``make eco2-spare-check`` on the
+       routed connections: 3 used flops judged as functional, 20 used
+       spares each on the list. Faults: a used flop left off the chain, a
+       spare used off the list, a used flop's clock left tied. The clock
+       report on 1.4.1's final netlist is not run yet.
+   * - D2
+     - No ``csr_clk`` chain holds one flop fewer than the longest, and
+       each chain that gains a flop changes parity.
+     - medium
+     - Request flop into chain 15, core flops into two core chains of 983,
+       chain list and integration table rewritten.
+     - the connections write the chain list (chains 12, 13 and 15, the
+       only core chains of 983 in 10 to 14 being 12 and 13); the scan shift
+       simulation and the integration table are not done yet.
+   * - D3
+     - Routing a few nets on the full database moves other wires and the
+       clock trunks.
+     - high
+     - Route the changed nets in a scratch session with every other net
+       held, splice them in, and time every end.
+     - ``make eco2-route``: 46 nets routed with 0 DRC and 0 antenna
+       violations, every other net byte for byte as in K5. ``make
+       eco2-timing`` times every end at SS and FF; the two tapped leaves
+       still move one FF hold end from +5.17 to +3.51 ps. No sign-off run
+       yet.
+   * - D4
+     - A stripe end in the core cycle before a clearing write is never
+       seen.
+     - low
+     - State the case in *Occlusion Blender Interface*, section Where
+       requests meet.
+     - the interface states it, and the bench's test of a stripe end at
+       each core cycle around the clearing write checks it on the patched
+       RTL (16 of 16 bench items passed).
+   * - D5
+     - The request net stays 3 bits wide at the top level, so a write of
+       0x10 clears nothing.
+     - medium
+     - Widen the net, the port and the pulse in the RTL patch.
+     - ``eco/eco2_rtl.patch`` widens all three; the bench's clear tests
+       fail on 1.4's RTL and pass on the patched RTL. The bench on the
+       final netlist is not run yet.
+   * - D6
+     - The used spare gates are ``dont_touch``, so the ECO cannot
+       reconnect them.
+     - low
+     - Clear ``dont_touch`` on the spares reconnected and set it again.
+     - ``make eco2-connect`` does so for the spares and their tie nets.
 
 Three smaller points were taken into the plan with the findings. The cell
 area estimate rose from 0.12 to about 0.14 um2 an instance, the skew

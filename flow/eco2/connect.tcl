@@ -361,7 +361,7 @@ close $record
 
 # Break the hop of the given chains that passes nearest a flop: the hop's scan input moves to the flop's
 # output, and the flop takes the hop's old net and the scan enable of the hop's far end
-proc stitch {flop chain_choices} {
+proc stitch {flop chain_choices enable} {
     set block [ord::get_db_block]
     set point [centre_of $flop]
     set best {}
@@ -384,7 +384,6 @@ proc stitch {flop chain_choices} {
     if {[through_buffers $hop] ne [pin_net $previous QN]} {
         error "eco2: the hop into [$next getName] does not come from [$previous getName]"
     }
-    set enable [pin_net $next SE]
     set enable_loads [llength [$enable getITerms]]
     if {$enable_loads > 100} {
         error "eco2: scan enable [$enable getName] already has $enable_loads pins"
@@ -415,10 +414,14 @@ proc stitch {flop chain_choices} {
 # Islands beside the clear request registers and their delayed copies, and beside read data bit 4
 set csr_point [mean_centre $requests]
 set core_point [mean_centre $delayed]
-set read_point [centre_of $read_bit4]
+set read_point [mean_centre [list $read_bit4 [driver_of [through_buffers $read_value_n]] [driver_of [through_buffers $status_read]]]]
 set core_island [take_island $core_point {flop_0 flop_1 nor2_0 inv_0 inv_1 nand2_0 ao22 and2} "the core flops"]
 foreach role {flop_0 flop_1 nor2_0 inv_0 inv_1 nand2_0 ao22 and2} {
     dict set used_cells [[dict get $islands $core_island $role] getName] reserved
+}
+set pad_island [take_island $core_point {inv_0 inv_1 buf} "the hold pad of the delayed request"]
+foreach role {inv_0 inv_1 buf} {
+    dict set used_cells [[dict get $islands $pad_island $role] getName] reserved
 }
 set csr_island [take_island $csr_point {flop_0 nand2_0 nor2_0} "the request flop"]
 foreach role {flop_0 nand2_0 nor2_0} {
@@ -437,6 +440,9 @@ set request_enable_n [add_net clear_request_3_enable_n]
 set delayed_n [add_net clear_request_q_3_n]
 set delayed_d [add_net clear_request_q_3_d]
 set request [add_net clear_request_3]
+set request_pad_1 [add_net clear_request_3_pad_1]
+set request_pad_2 [add_net clear_request_3_pad_2]
+set request_late_n [add_net clear_request_3_late_n]
 set pulse_n [add_net clear_pulse_3_n]
 set done_n [add_net stripe_done_n]
 set done [add_net stripe_done]
@@ -454,7 +460,12 @@ use_spare $csr_island flop_0 "clear_request\[3\]" $csr_point [dict create CLK $c
 # Delayed copy and stripe-done flag in the core
 set delayed_flop [dict get $islands $core_island flop_0]
 set done_flop [dict get $islands $core_island flop_1]
-use_spare $core_island nor2_0 "delayed request data" $core_point [dict create A $request_n B $core_reset Y $delayed_d]
+# The request reaches its delayed copy in one gate, which misses hold at FF against the 28 ps of the
+# crossing, so it passes an inverter pair and a buffer first
+use_spare $pad_island inv_0 "hold pad of the delayed request" $core_point [dict create A $request_n Y $request_pad_1]
+use_spare $pad_island inv_1 "hold pad of the delayed request" $core_point [dict create A $request_pad_1 Y $request_pad_2]
+use_spare $pad_island buf "hold pad of the delayed request" $core_point [dict create A $request_pad_2 Y $request_late_n]
+use_spare $core_island nor2_0 "delayed request data" $core_point [dict create A $request_late_n B $core_reset Y $delayed_d]
 use_spare $core_island flop_0 "clear_request_q\[3\]" $core_point [dict create CLK $core_leaf D $delayed_d QN $delayed_n]
 use_spare $core_island inv_0 "request in the core" $core_point [dict create A $request_n Y $request]
 use_spare $core_island nand2_0 "clear pulse" $core_point [dict create A $request B $delayed_n Y $pulse_n]
@@ -472,7 +483,7 @@ move_pin $read_gate $read_value_pin $read_value4_n
 # that adds more than 20 um of wire gets a spare buffer at each end.
 set long_hop 20.0
 set hops {}
-stitch $request_flop {15}
+stitch $request_flop {15} [pin_net [lindex $requests 0] SE]
 set short_chains {}
 foreach chain {10 11 12 13 14} {
     if {[llength [dict get $chains $chain]] == 983} {
@@ -482,8 +493,9 @@ foreach chain {10 11 12 13 14} {
 if {[llength $short_chains] < 2} {
     error "eco2: chains 10 to 14 hold only [llength $short_chains] chains of 983 flops"
 }
-stitch $delayed_flop $short_chains
-stitch $done_flop [lmap chain $short_chains {expr {$chain ne [lindex $hops end 1] ? $chain : [continue]}}]
+stitch $delayed_flop $short_chains [pin_net [lindex $delayed 0] SE]
+stitch $done_flop [lmap chain $short_chains {expr {$chain ne [lindex $hops end 1] ? $chain : [continue]}}] \
+    [pin_net [lindex $delayed 0] SE]
 
 # Keep repair and sizing off the used spares but the flops, as off every other spare
 foreach name [dict keys $used_cells] {
@@ -492,7 +504,7 @@ foreach name [dict keys $used_cells] {
         $inst setDoNotTouch 1
     }
 }
-foreach island [list $csr_island $core_island $read_island] {
+foreach island [lsort -unique [lmap entry [dict values $used_cells] {lindex $entry 1}]] {
     foreach suffix {low high} {
         [$block findNet spare_${island}_$suffix] setDoNotTouch 1
     }

@@ -1,0 +1,88 @@
+# Timing of the ECO 2 layout at SS and FF
+
+set setup_margin 10
+set hold_margin 5
+
+# Read both corners and the spliced layout
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $library
+    }
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}]] {
+    read_lef $lef
+}
+read_def $::env(ECO2_TIMING_DEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Extract the wires once for each corner
+foreach corner {slow fast} {
+    set spef $::env(ECO2_TIMING_DIR)/eco2_${corner}.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+# Count the endpoints under a margin at one corner
+proc count_misses {side corner margin} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -scenes $corner -slack_max $margin -format end \
+            -group_path_count 1000000 -endpoint_path_count 1
+    }
+    set count [regexp -all -line {\((MET|VIOLATED)\)\s*$} $text]
+    if {!$count && ![string match "*No paths found*" $text]} {
+        error "eco2: no endpoint count in the $side report at $corner"
+    }
+    return $count
+}
+
+# Whole block at both corners
+foreach corner {slow fast} {
+    puts [format "eco2: %-4s setup %+7.2f ps, %4d ends under %d ps   hold %+7.2f ps, %4d ends under %d ps" $corner \
+        [worst_slack -max -scene $corner] [count_misses max $corner $setup_margin] $setup_margin \
+        [worst_slack -min -scene $corner] [count_misses min $corner $hold_margin] $hold_margin]
+}
+
+# Worst ends at each corner
+report_checks -path_delay max -scenes slow -format end -group_path_count 6 -endpoint_path_count 1
+report_checks -path_delay min -scenes fast -format end -group_path_count 6 -endpoint_path_count 1
+
+# Paths into and out of the used spares
+set used {}
+set record [open $::env(ECO2_SPARE_LIST)]
+gets $record
+while {[gets $record line] >= 0} {
+    lappend used [lindex [split $line ,] 0]
+}
+close $record
+foreach name $used {
+    set inst [$block findInst $name]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            set into [find_timing_paths -to [get_pins $name/D] -path_delay $side -scenes $corner -group_path_count 1]
+            set from [find_timing_paths -from [get_pins $name/CLK] -path_delay $side -scenes $corner -group_path_count 1]
+            puts [format "eco2: %-16s %-4s %-3s into D %+8.2f ps, from it %+8.2f ps" $name $corner $side \
+                [expr {[llength $into] ? [get_property [lindex $into 0] slack] : "nan"}] \
+                [expr {[llength $from] ? [get_property [lindex $from 0] slack] : "nan"}]]
+        }
+    }
+    report_checks -to [get_pins $name/D] -path_delay min -scenes fast -format full_clock_expanded
+    report_checks -from [get_pins $name/CLK] -path_delay min -scenes fast -format full_clock_expanded
+}
+
+# Full paths into named ends, when asked
+if {[info exists ::env(ECO2_REPORT_ENDS)]} {
+    foreach pin $::env(ECO2_REPORT_ENDS) {
+        report_checks -to [get_pins $pin] -path_delay max -scenes slow -format full_clock_expanded
+        report_checks -to [get_pins $pin] -path_delay min -scenes fast -format full_clock_expanded
+    }
+}
