@@ -7,7 +7,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import Def, lef_sizes  # noqa: E402
+from check_floorplan import Def, lef_cells  # noqa: E402
 
 CLOCK_PORTS = {"clk", "csr_clk"}
 SUPPLY_PORTS = {"VDD", "VSS"}
@@ -23,7 +23,7 @@ flow_home = os.environ.get("FLOW_HOME")
 if not flow_home:
     print("FAIL check_port_cells: FLOW_HOME is not set", flush=True)
     sys.exit(1)
-sizes = lef_sizes(os.path.join(flow_home, "platforms", "asap7"))
+sizes, _ = lef_cells(os.path.join(flow_home, "platforms", "asap7"))
 design = Def(arguments.def_file)
 
 
