@@ -185,7 +185,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout", nargs=3, action="append", metavar=("NAME", "FLOW_DIR", "FINAL_DIR"), required=True,
                         help="a run's name, its flow results (4_cts, 5_1_grt, 6_final) and its ECO results; the first is the reference")
-    parser.add_argument("--pnr", default="laypnr -exit -threads 4")
+    parser.add_argument("--pnr", required=True, help="layout tool command line")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
