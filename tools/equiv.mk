@@ -34,4 +34,5 @@ equiv: $(EQUIV_STAGES)/hints.lec
 	python3 tools/equiv/check.py --netlist $(NETLIST) --design $(EQUIV_DESIGN) --lanes $(LANES) --work $(EQUIV_DIR) \
 		--hints $(EQUIV_STAGES) --hints-netlist $(EQUIV_DIR)/synthesis/occlusion_blender.v \
 		--synth-netlist $(EQUIV_SYNTH_NETLIST) --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) \
-		--pnr "$(PNR)" --synth $(SYNTH) --checker $(EQUIV) $(if $(EQUIV_MUTATE),--mutate $(EQUIV_MUTATE))
+		--pnr "$(PNR)" --synth $(SYNTH) --checker $(EQUIV) $(if $(EQUIV_MUTATE),--mutate $(EQUIV_MUTATE)) \
+		$(if $(EQUIV_REGISTER_NAMES),--register-names $(EQUIV_REGISTER_NAMES))

@@ -84,6 +84,10 @@ def main():
     parser.add_argument("--pnr", default="laypnr -exit")
     parser.add_argument("--synth", default="gatesyn")
     parser.add_argument("--checker", default="eqcheck")
+    parser.add_argument("--register-names",
+                        help="lines 'INSTANCE NAME': registers of the netlist, such as spare flops that a metal-only ECO "
+                             "put to use, renamed in the proof copy to the names that the synthesis of the RTL gives "
+                             "them, which the checker takes as a pairing guess and proves like any other")
     parser.add_argument("--mutate", choices=("gate", "pins"),
                         help="change one gate's function, or swap two output pins, in the copy")
     args = parser.parse_args()
@@ -138,6 +142,31 @@ def main():
     scanned = re.search(r"^\s*SDF\w+_ASAP7\w*\s", text, re.M) is not None
     cells = len(re.findall(r"^\s*\w+_ASAP7_75t_\w+\s", text, re.M))
     say(f"{cells} cells, scan chains {'stitched' if scanned else 'absent'}")
+
+    # Rename registers in the copy, each to a register name of the synthesized netlist
+    if args.register_names:
+        synthesized = Path(args.synth_netlist).read_text() if args.synth_netlist else ""
+        renamed = 0
+        for line in Path(args.register_names).read_text().splitlines():
+            if not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 2:
+                fail(f"unreadable line '{line}' in {args.register_names}")
+            instance, name = words
+            if not re.search(r"^\s*\w*DFF\w*_ASAP7\w*\s+" + re.escape("\\" + name) + r"\s", synthesized, re.M):
+                fail(f"{name} of {args.register_names} is no register of the synthesized netlist {args.synth_netlist}")
+            if re.search(r"^\s*\w+_ASAP7\w*\s+" + re.escape("\\" + name) + r"\s", text, re.M):
+                fail(f"{name} of {args.register_names} is already a cell of the netlist copy")
+            text, count = re.subn(r"^(\s*SDF\w+_ASAP7\w*\s+)" + re.escape(instance) + r"(\s*\()",
+                                  lambda found: f"{found.group(1)}\\{name} {found.group(2)}", text, flags=re.M)
+            if count != 1:
+                fail(f"register {instance} of {args.register_names} is {count} times in the netlist copy")
+            say(f"renamed {instance} to {name} in the proof copy")
+            renamed += 1
+        if not renamed:
+            fail(f"no register names in {args.register_names}")
+        netlist.write_text(text)
 
     # Break a copy, to see the check fail
     if args.mutate == "gate":
@@ -245,7 +274,8 @@ def main():
         meaning = EXIT_MEANINGS.get(code, "unexpected exit")
         say(f"{verdict}: {reason}")
         fail(f"{source} against the RTL, exit {code} ({meaning}); see {work / (tag + '.out')}")
-    say(f"PASS: {source} equals the RTL ({claim})")
+    named = f", with {renamed} registers renamed as {args.register_names} gives" if args.register_names else ""
+    say(f"PASS: {source} equals the RTL ({claim}){named}")
 
 
 if __name__ == "__main__":
