@@ -47,13 +47,17 @@ $(ECO2_SYNTH_DIR)/occlusion_blender.v: $(ECO2_DIR)/design.json $(LP_ACTIVITY) co
 		|| (tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1)
 
 # Prove the netlist of 1.4.1 equal to the patched RTL, the final layout's unless ECO2_NETLIST names another.
-# The unused spares drive nothing, so the proof holds them out of every cone.
+# The unused spares drive nothing, so the proof holds them out of every cone. The proof's copy gives the used
+# spare flops the names that the synthesis gives their registers, which the checker takes as a guess of the
+# pairing and proves; without them its search found no pairing within 600 s.
 ECO2_NETLIST ?= $(ECO2_RESULTS)/6_final.odb
+ECO2_REGISTER_NAMES ?= $(ECO2_RESULTS)/eco2_registers.txt
 .PHONY: eco2-equiv
 eco2-equiv: $(ECO2_DIR)/design.json $(ECO2_SYNTH_DIR)/occlusion_blender.v
 	$(MAKE) --no-print-directory equiv EQUIV_DESIGN=$(ECO2_DIR)/design.json EQUIV_DIR=$(ECO2_DIR)/equiv \
 		SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT) EQUIV_SYNTH_ARGS=$(LP_ACTIVITY) \
-		EQUIV_SYNTH_NETLIST=$(ECO2_SYNTH_DIR)/occlusion_blender.v NETLIST=$(ECO2_NETLIST)
+		EQUIV_SYNTH_NETLIST=$(ECO2_SYNTH_DIR)/occlusion_blender.v NETLIST=$(ECO2_NETLIST) \
+		EQUIV_REGISTER_NAMES=$(ECO2_REGISTER_NAMES)
 
 # Connections of the fix on the routed database of 1.4: the spares used, their map, the new hops and the
 # changed nets, with those nets' wires taken off for the routing that follows
@@ -95,10 +99,32 @@ $(ECO2_ROUTE_DIR)/eco2_routed.def: $(ECO2_CONNECT_DIR)/eco2_connected.def flow/e
 	grep '^eco_route' $(ECO2_ROUTE_DIR)/check.log
 	mv $(ECO2_ROUTE_DIR)/spliced.def $@
 
-# Own checks on the connected and routed layout: the floorplan and scan checks, with the used spares judged
+# Database of 1.4.1 from the routed DEF, with the dont_touch marks of the connected database and the
+# constraints of 1.4, then the final report and the GDS in the results variant eco2
+ECO2_LOGS = $(FLOW_DIR)/logs/asap7/occlusion_blender/eco2
+ECO2_FLOW = env $(LP_PNR_ENV) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/spare/config.mk \
+	WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=eco2 NUM_CORES=$(ECO_THREADS)
+.PHONY: eco2
+eco2: $(ECO2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory eco2-check-floorplan ECO2_DEF=$(ECO2_RESULTS)/6_final.def
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_ROUTE_DIR)/eco2_routed.def flow/eco2/final.tcl $(SPARE_FINAL)/6_1_fill.sdc
+	mkdir -p $(ECO2_RESULTS)
+	rm -f $(ECO2_RESULTS)/6_*
+	$(ECO2_FLOW) run RUN_SCRIPT=flow/eco2/final.tcl RUN_LOG_NAME_STEM=6_0_eco2 ECO2_FINAL_DEF=$(abspath $<) \
+		ECO2_DONT_TOUCH=$(abspath $(ECO2_CONNECT_DIR))/eco2_dont_touch.txt \
+		ECO2_ROUTE_SUMMARY=$(abspath $(ECO2_ROUTE_DIR))/check/check_summary.txt ECO2_SDC_SOURCE=$(abspath $(SPARE_FINAL))/6_1_fill.sdc \
+		OPENROAD_CMD='$(PNR) -no_init -threads $(ECO_THREADS)'
+	cp $(addprefix $(ECO2_CONNECT_DIR)/,eco2_spares.csv eco2_registers.txt scan_chains.txt eco2_hops.txt) $(ECO2_RESULTS)/
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ECO2_FLOW) do-6_report do-gds elapsed
+
+# Own checks on the layout of 1.4.1: the floorplan and scan checks, with the used spares judged
 # as functional cells, and the spare check against the ECO's own list
-ECO2_DEF ?= $(ECO2_ROUTE_DIR)/eco2_routed.def
-ECO2_SPARE_LIST ?= $(ECO2_CONNECT_DIR)/eco2_spares.csv
+ECO2_DEF ?= $(ECO2_RESULTS)/6_final.def
+ECO2_SPARE_LIST ?= $(ECO2_RESULTS)/eco2_spares.csv
 .PHONY: eco2-check-floorplan eco2-spare-check
 eco2-check-floorplan:
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(SPARE_RESULTS)/2_floorplan.def --placed $(ECO2_DEF)
@@ -106,15 +132,18 @@ eco2-check-floorplan:
 eco2-spare-check:
 	python3 scripts/check_spares.py $(ECO2_DEF) --used $(ECO2_SPARE_LIST)
 
-# The part of CI for ECO 2 so far: its cases, its bench, the connections and routing on the layout of 1.4,
-# and the own checks on the result
+# The part of CI for ECO 2: its cases, its bench, the fix on the layout of 1.4 to its GDS, the flow gate, the
+# spare, port-cell and drop-in checks, and the proof against the patched RTL
 .PHONY: eco2-ci
 eco2-ci:
 	$(MAKE) --no-print-directory eco2-cases-check
 	$(MAKE) --no-print-directory eco2-bench ECO2_FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory eco2-route
-	$(MAKE) --no-print-directory eco2-check-floorplan
+	$(MAKE) --no-print-directory eco2
+	$(MAKE) --no-print-directory eco2-flow-check
 	$(MAKE) --no-print-directory eco2-spare-check
+	$(MAKE) --no-print-directory eco2-port-check
+	$(MAKE) --no-print-directory eco2-dropin-check
+	$(MAKE) --no-print-directory eco2-equiv
 
 # Timing of the routed fix and of K5 with the same script, at SS and FF on every end, with the paths into
 # and out of the used spare flops
@@ -134,3 +163,65 @@ eco2-timing:
 			|| { tail -20 $(ECO2_TIMING_DIR)/$$layout/timing.log; exit 1; }; \
 		echo "eco2-timing: $$layout"; grep '^eco2:' $(ECO2_TIMING_DIR)/$$layout/timing.log; \
 	done
+	for layout in K5 eco2; do \
+		if [ $$layout = K5 ]; then def=$(SPARE_FINAL)/6_final.def; before=1; list=$(ECO2_TIMING_DIR)/K5/no_spares.csv; \
+		else def=$(ECO2_DEF); before=0; list=$(ECO2_SPARE_LIST); fi; \
+		mkdir -p $(ECO2_TIMING_DIR)/$${layout}_shift; \
+		$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/spare/config.mk \
+			WORK_HOME=$(abspath $(ECO2_TIMING_DIR))/flow FLOW_VARIANT=eco2_timing_$${layout}_shift NUM_CORES=4 run \
+			RUN_SCRIPT=flow/eco2/timing.tcl RUN_LOG_NAME_STEM=timing OPENROAD_CMD='$(PNR) -no_init -threads 4' \
+			TIMING_SDC=constraints/shift.sdc ECO2_HOPS=$(abspath $(ECO2_RESULTS))/eco2_hops.txt ECO2_HOPS_BEFORE=$$before \
+			ECO2_TIMING_DEF=$(abspath .)/$$def ECO2_TIMING_DIR=$(abspath $(ECO2_TIMING_DIR))/$${layout}_shift \
+			ECO2_SPARE_LIST=$(abspath .)/$$list > $(ECO2_TIMING_DIR)/$${layout}_shift/timing.log 2>&1 \
+			|| { tail -20 $(ECO2_TIMING_DIR)/$${layout}_shift/timing.log; exit 1; }; \
+		echo "eco2-timing: $$layout in shift mode"; grep '^eco2:' $(ECO2_TIMING_DIR)/$${layout}_shift/timing.log; \
+	done
+
+# Hand-off views of release 1.4.1 from its final layout
+ECO2_HANDOFF = $(MAKE) --no-print-directory FINAL_DIR=$(ECO2_RESULTS) HANDOFF_DIR=$(ECO2_DIR)/handoff
+.PHONY: eco2-handoff eco2-views eco2-views-check
+eco2-handoff: $(ECO2_RESULTS)/6_final.gds
+	$(ECO2_HANDOFF) handoff
+
+eco2-views: $(ECO2_RESULTS)/6_final.gds
+	$(ECO2_HANDOFF) views VIEWS_COMMITTED=views/eco2
+
+eco2-views-check: $(ECO2_RESULTS)/6_final.gds
+	$(ECO2_HANDOFF) views-check
+
+# Own checks on the layout of 1.4.1, with the used spares judged as functional cells
+ECO2_CHECKS_DIR = $(ECO2_DIR)/checks
+.PHONY: eco2-flow-check eco2-check-static eco2-port-check eco2-scan-check eco2-power-check eco2-xcheck \
+	eco2-dropin-check eco2-checks
+eco2-flow-check:
+	python3 scripts/check_flow.py --logs $(ECO2_LOGS) --stage eco2
+
+eco2-check-static:
+	python3 scripts/check_vt_share.py $(ECO2_RESULTS)/6_final.def
+	python3 scripts/check_instances.py $(SPARE_RESULTS)/3_place.def $(ECO2_RESULTS)/6_final.def
+	python3 scripts/clock_report.py --netlist $(ECO2_RESULTS)/6_final.v --spef $(ECO2_RESULTS)/6_final.spef \
+		--sdc constraints/func.sdc --work $(ECO2_CHECKS_DIR)/static/clock
+
+eco2-port-check:
+	python3 scripts/check_port_cells.py $(ECO2_RESULTS)/6_final.def --chains $(ECO2_RESULTS)/scan_chains.txt
+
+eco2-scan-check:
+	python3 scripts/scan_shift.py --simulator '$(NETSIM)' --netlist $(ECO2_RESULTS)/6_final.v \
+		--chains $(ECO2_RESULTS)/scan_chains.txt --build $(ECO2_CHECKS_DIR)/scan
+
+eco2-power-check: $(ECO2_DIR)/design.json
+	python3 scripts/idle_power.py --simulator '$(NETSIM)' --design $(ECO2_DIR)/design.json --netlist $(ECO2_RESULTS)/6_final.v \
+		--sdc $(ECO2_RESULTS)/6_final.sdc --spef $(ECO2_RESULTS)/6_final.spef --build $(ECO2_CHECKS_DIR)/power
+
+eco2-xcheck: $(ECO2_DIR)/design.json
+	$(MAKE) --no-print-directory xcheck XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_DIR=$(ECO2_CHECKS_DIR)/xcheck \
+		CHECKED_RESULTS=$(ECO2_RESULTS)
+
+# Drop-in: the abstract of 1.4.1 has the outline and every pin, supplies included, of that of 1.4
+ECO2_DROPIN_LEF ?= views/eco2/occlusion_blender.lef
+eco2-dropin-check:
+	python3 scripts/check_dropin.py views/spare/occlusion_blender.lef $(ECO2_DROPIN_LEF)
+
+eco2-checks:
+	$(MAKE) --no-print-directory -k eco2-check-floorplan eco2-flow-check eco2-spare-check eco2-equiv eco2-check-static \
+		eco2-port-check eco2-scan-check eco2-power-check eco2-xcheck eco2-views-check eco2-dropin-check

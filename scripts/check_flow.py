@@ -14,6 +14,7 @@ STAGES = [
     ("finish", "6_report.json", "finish"),
     ("eco", "6_report.json", "finish"),
     ("eco1", "6_report.json", "finish"),
+    ("eco2", "6_report.json", "finish"),
 ]
 
 
@@ -100,6 +101,21 @@ def main():
                     failures.append(f"{rounds[-1]} router violations after the ECO")
             else:
                 print("check_flow: ECO changed nothing: ok")
+
+    # Hold the routing of a metal-only ECO, checked on the spliced layout, to no fault
+    if args.stage == "eco2":
+        log = logs / "6_0_eco2.log"
+        found = re.findall(r"^eco2_final: route check of the spliced layout: (\d+) wiring faults, (\d+) DRC violations, "
+                           r"(\d+) antenna violations on changed nets$", log.read_text(errors="replace"), re.M) \
+            if log.exists() else []
+        if not found:
+            failures.append(f"{log.name} is missing or has no route check line")
+        else:
+            wiring, drc, antenna = (int(count) for count in found[-1])
+            verdict = "ok" if wiring == drc == antenna == 0 else "FAIL"
+            print(f"check_flow: ECO wiring faults {wiring}, router violations {drc}, antenna violations {antenna}: {verdict}")
+            if verdict == "FAIL":
+                failures.append(f"{wiring} wiring faults, {drc} router violations and {antenna} antenna violations after the ECO")
 
     # Hold global routing to no overflow
     if args.stage in ("global route", "finish"):

@@ -353,7 +353,10 @@ set chain_of {}
 set chains {}
 set record [open $::env(ECO2_CHAINS)]
 foreach line [split [string trim [read $record]] "\n"] {
-    lassign $line chain name
+    # Keep each name as the list writes it, with its brackets escaped as in the layout
+    if {![regexp {^(\d+) (\S+)$} $line -> chain name]} {
+        error "eco2: unreadable line '$line' in $::env(ECO2_CHAINS)"
+    }
     dict lappend chains $chain $name
     dict set chain_of $name $chain
 }
@@ -529,6 +532,33 @@ set record [open $results/eco2_hops.txt w]
 foreach hop $hops {
     puts $record $hop
 }
+close $record
+
+# Write the cells and nets that repair and sizing must leave alone, which the DEF does not carry, for the
+# database that the routed DEF becomes
+set record [open $results/eco2_dont_touch.txt w]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        puts $record "inst [$inst getName]"
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $record "net [$net getName]"
+    }
+}
+close $record
+
+# Write the name that the synthesis of the patched RTL gives each new register, from the names of the
+# registers beside it, for the equivalence proof's copy of the netlist
+proc plain_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+set record [open $results/eco2_registers.txt w]
+puts $record "[$request_flop getName] [string map {{[2]} {[3]}} [plain_name [lindex $requests 2]]]"
+puts $record "[$delayed_flop getName] [string map {{[2]} {[3]}} [plain_name [lindex $delayed 2]]]"
+puts $record "[$done_flop getName] [string map {{error_flags[0]} stripe_done} \
+    [plain_name [register "u_stripe_control.error_flags\[0\]\$_SDFF_PP0_"]]]"
 close $record
 
 # Take the wires off every changed net, which the scratch session routes again

@@ -86,3 +86,38 @@ if {[info exists ::env(ECO2_REPORT_ENDS)]} {
         report_checks -to [get_pins $pin] -path_delay min -scenes fast -format full_clock_expanded
     }
 }
+
+# Scan hops of the new flops, in shift mode: each leg from the flop before to the new flop and from it to
+# the flop after, or, on the layout before the ECO, the one hop that the new flop breaks
+if {[info exists ::env(ECO2_HOPS)] && $::env(ECO2_HOPS) ne ""} {
+    set record [open $::env(ECO2_HOPS)]
+    set hop_lines [split [string trim [read $record]] "\n"]
+    close $record
+    if {![llength $hop_lines]} {
+        error "eco2: no hops in $::env(ECO2_HOPS)"
+    }
+    foreach line $hop_lines {
+        lassign $line flop chain before after
+        if {[info exists ::env(ECO2_HOPS_BEFORE)] && $::env(ECO2_HOPS_BEFORE)} {
+            set legs [list [list $before $after]]
+        } else {
+            set legs [list [list $before $flop] [list $flop $after]]
+        }
+        foreach leg $legs {
+            lassign $leg from to
+            set slacks {}
+            foreach {corner side} {slow max fast min} {
+                set path [find_timing_paths -from [get_pins $from/CLK] -to [get_pins $to/SI] -path_delay $side \
+                    -scenes $corner -group_path_count 1]
+                if {![llength $path]} {
+                    error "eco2: no $side path at $corner from $from to $to/SI"
+                }
+                lappend slacks [get_property [lindex $path 0] slack]
+            }
+            puts [format "eco2: shift hop of chain %s, %s to %s: SS setup %+9.2f ps, FF hold %+7.2f ps" $chain \
+                [string map {\\ ""} $from] [string map {\\ ""} $to] {*}$slacks]
+            report_checks -from [get_pins $from/CLK] -to [get_pins $to/SI] -path_delay min -scenes fast \
+                -format full_clock_expanded
+        }
+    }
+}
