@@ -87,6 +87,35 @@ workload = "test=workload,cases=cases"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 
+# Planted faults in the own checks of 1.4.1, which judge a spare by its connections: the floorplan check on a
+# used spare flop whose scan pins stay on the tie net, the spare check on a spare used off the ECO's list, and
+# the clock report on a used spare flop whose clock stays on the tie net
+[[fault]]
+name = "eco2_spare_scan_tied"
+build = "python3 tests/faults/spare_scan_tied.py"
+command = "make eco2-check-floorplan"
+says = "FAIL scan coverage:"
+needs = ["build/flow/results/asap7/occlusion_blender/spare/2_floorplan.def",
+         "build/flow/results/asap7/occlusion_blender/eco2/6_final.def"]
+
+[[fault]]
+name = "eco2_spare_off_list"
+build = "python3 tests/faults/spare_off_list.py"
+command = "make eco2-spare-check"
+says = "used but not listed in eco2_spares.csv"
+needs = ["build/flow/results/asap7/occlusion_blender/eco2/6_final.def",
+         "build/flow/results/asap7/occlusion_blender/eco2/eco2_spares.csv"]
+
+[[fault]]
+name = "eco2_spare_clock_left_tied"
+build = "python3 tests/faults/spare_clock_left_tied.py"
+command = "make eco2-check-static"
+says = "clock pins without a propagated rising clock"
+needs = ["build/flow/results/asap7/occlusion_blender/spare/3_place.def",
+         "build/flow/results/asap7/occlusion_blender/eco2/6_final.def",
+         "build/flow/results/asap7/occlusion_blender/eco2/6_final.v",
+         "build/flow/results/asap7/occlusion_blender/eco2/6_final.spef"]
+
 # Views that integration reads, committed by "make eco2-views" and built by "make eco2-handoff"
 [[rebuilt]]
 committed = "views/eco2/occlusion_blender.lef"
