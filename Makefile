@@ -215,6 +215,7 @@ signoff: final
 	$(MAKE) --no-print-directory lp lp-handoff
 	$(MAKE) --no-print-directory g1600 g1600-design g1600-handoff
 	$(MAKE) --no-print-directory spare spare-handoff
+	$(MAKE) --no-print-directory eco2 eco2-synth eco2-handoff
 	status=0; \
 	signoff run signoff/occlusion_blender.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender || status=1; \
 	signoff run signoff/occlusion_blender_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco1 \
@@ -225,10 +226,13 @@ signoff: final
 		|| status=1; \
 	signoff run signoff/occlusion_blender_spare.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_spare \
 		|| status=1; \
+	signoff run signoff/occlusion_blender_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco2 \
+		|| status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
 		arith-check views-check || status=1; \
 	$(MAKE) --no-print-directory -k eco1-cases-check eco1-equiv eco1-checks || status=1; \
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
 	$(MAKE) --no-print-directory -k g1600-checks || status=1; \
 	$(MAKE) --no-print-directory -k spare-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco2-cases-check eco2-checks || status=1; \
 	exit $$status
