@@ -115,7 +115,8 @@ $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_ROUTE_DIR)/eco2_routed.def flow/eco2/final.
 		ECO2_DONT_TOUCH=$(abspath $(ECO2_CONNECT_DIR))/eco2_dont_touch.txt \
 		ECO2_ROUTE_SUMMARY=$(abspath $(ECO2_ROUTE_DIR))/check/check_summary.txt ECO2_SDC_SOURCE=$(abspath $(SPARE_FINAL))/6_1_fill.sdc \
 		OPENROAD_CMD='$(PNR) -no_init -threads $(ECO_THREADS)'
-	cp $(addprefix $(ECO2_CONNECT_DIR)/,eco2_spares.csv eco2_registers.txt scan_chains.txt eco2_hops.txt) $(ECO2_RESULTS)/
+	cp $(addprefix $(ECO2_CONNECT_DIR)/,eco2_spares.csv eco2_registers.txt scan_chains.txt eco2_hops.txt eco2_nets.txt) \
+		$(ECO2_RESULTS)/
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
@@ -225,3 +226,12 @@ eco2-dropin-check:
 eco2-checks:
 	$(MAKE) --no-print-directory -k eco2-check-floorplan eco2-flow-check eco2-spare-check eco2-equiv eco2-check-static \
 		eco2-port-check eco2-scan-check eco2-power-check eco2-xcheck eco2-views-check eco2-dropin-check
+
+# Layout picture of release 1.4.1, with the used spares and the wires of the changed nets in magenta
+.PHONY: eco2-picture
+eco2-picture: build/pictures/layout_eco2.png
+
+build/pictures/layout_eco2.png: $(ECO2_RESULTS)/6_final.def scripts/layout_picture.py
+	mkdir -p build/pictures
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd out=$@ -rd used=$(ECO2_RESULTS)/eco2_spares.csv \
+		-rd nets=$(ECO2_CONNECT_DIR)/eco2_nets.txt

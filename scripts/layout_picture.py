@@ -1,6 +1,8 @@
 # Layout picture from a DEF, cells coloured by unit
 #
 # Run with: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd out=FILE.png [-rd width=800] [-rd mark=REGEX]
+#   [-rd used=SPARES.csv -rd nets=NETS.txt]: the spare cells that a metal-only fix put to use (the first column of
+#   the list) and the wires of the nets that it changed, in a colour of their own
 
 import re
 
@@ -91,6 +93,54 @@ for name, master, x, y, orient in components:
             break
 top.shapes(outline_layer).insert(pya.DBox(*die))
 
+# Draw the spares that a metal-only fix used, a little enlarged, and the wires of the nets that it changed
+used_file = globals().get("used")
+nets_file = globals().get("nets")
+fix_layer = layout.layer(103, 0)
+if bool(used_file) != bool(nets_file):
+    raise SystemExit("layout_picture: give used and nets together")
+if used_file:
+    used_names = {line.split(",")[0] for line in open(used_file).read().splitlines()[1:] if line.strip()}
+    drawn = 0
+    for name, master, x, y, orient in components:
+        if name in used_names and master in sizes:
+            top.shapes(fix_layer).insert(pya.DBox(x, y, x + sizes[master][0], y + sizes[master][1]).enlarged(0.8, 0.8))
+            drawn += 1
+    if drawn != len(used_names):
+        raise SystemExit(f"layout_picture: {drawn} of the {len(used_names)} cells of {used_file} are placed in {def_file}")
+    wanted = {line.strip() for line in open(nets_file) if line.strip()}
+    segments = 0
+    found = set()
+    in_nets = False
+    current = None
+    for line in open(def_file):
+        if line.startswith("NETS "):
+            in_nets = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not in_nets:
+            continue
+        start = re.match(r"\s*-\s+(\S+)", line)
+        if start:
+            current = start.group(1).replace("\\", "") if start.group(1).replace("\\", "") in wanted else None
+            if current:
+                found.add(current)
+        if not current:
+            continue
+        wire = re.search(r"(?:ROUTED|NEW)\s+(M\d)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+\(\s*(\S+)\s+(\S+)[^)]*\)", line)
+        if wire:
+            x1, y1 = float(wire.group(2)), float(wire.group(3))
+            x2 = x1 if wire.group(4) == "*" else float(wire.group(4))
+            y2 = y1 if wire.group(5) == "*" else float(wire.group(5))
+            box = pya.DBox(min(x1, x2) / units_per_um, min(y1, y2) / units_per_um, max(x1, x2) / units_per_um,
+                           max(y1, y2) / units_per_um)
+            top.shapes(fix_layer).insert(box.enlarged(0.25, 0.25))
+            segments += 1
+    if found != wanted:
+        raise SystemExit(f"layout_picture: nets of {nets_file} missing in {def_file}: {sorted(wanted - found)[:5]}")
+    print(f"layout_picture: the fix's {drawn} used spares and {segments} wire segments of {len(found)} nets")
+
 # Frame the cells that the mark names, which are too few to see at this scale
 mark_layer = layout.layer(102, 0)
 if mark:
@@ -116,11 +166,12 @@ for index, (label, _, colour) in enumerate(UNITS):
     properties.dither_pattern = 0
     properties.name = label
     view.insert_layer(view.end_layers(), properties)
-for source, colour, pattern in (("100/0", 0x303030, 5), ("101/0", 0x000000, 1), ("102/0", 0xe377c2, 1)):
+for source, colour, pattern in (("100/0", 0x303030, 5), ("101/0", 0x000000, 1), ("102/0", 0xe377c2, 1),
+                                ("103/0", 0xff00ff, 0)):
     properties = pya.LayerPropertiesNode()
     properties.source = source
     properties.fill_color = colour
-    properties.frame_color = colour if source == "102/0" else 0x000000
+    properties.frame_color = colour if source in ("102/0", "103/0") else 0x000000
     properties.width = 3 if source == "102/0" else 1
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
