@@ -35,6 +35,25 @@ occlusion_blender_eco1,setup_slack_ns,0.027651
 occlusion_blender_eco1,synth_cells,76779
 occlusion_blender_eco1,timed_endpoints,62804
 occlusion_blender_eco1,wire_length_um,545616
+occlusion_blender_eco2,bench_busy_end_ns,919.218
+occlusion_blender_eco2,bench_busy_start_ns,269.774
+occlusion_blender_eco2,bench_idle_end_ns,2099.7
+occlusion_blender_eco2,bench_idle_start_ns,965.304
+occlusion_blender_eco2,bench_latency_cycles,21
+occlusion_blender_eco2,bench_pixels_per_lane_cycle,1
+occlusion_blender_eco2,cell_area_um2,13698.2
+occlusion_blender_eco2,core_area_um2,31886.5
+occlusion_blender_eco2,die_area_um2,33804
+occlusion_blender_eco2,excepted_endpoints,0
+occlusion_blender_eco2,exceptions,2
+occlusion_blender_eco2,hold_slack_ns,0.00292
+occlusion_blender_eco2,period_ns,0.709
+occlusion_blender_eco2,power_mw,120.363
+occlusion_blender_eco2,setup_slack_ns,0.012447
+occlusion_blender_eco2,standard_cell_power_mw,49.3105
+occlusion_blender_eco2,synth_cells,78850
+occlusion_blender_eco2,timed_endpoints,63012
+occlusion_blender_eco2,wire_length_um,544197
 occlusion_blender_g1600,bench_busy_end_ns,810.313
 occlusion_blender_g1600,bench_busy_start_ns,237.813
 occlusion_blender_g1600,bench_idle_end_ns,1850.94
