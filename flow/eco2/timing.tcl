@@ -79,6 +79,40 @@ foreach name $used {
     report_checks -from [get_pins $name/CLK] -path_delay min -scenes fast -format full_clock_expanded
 }
 
+# Clock taps: every sink of the leaves that clock the registers the fix joins, with its clock arrival at
+# SS (late) and FF (early) and its worst hold slack at FF into its data pins
+proc rising_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -digits 2 -scene $scene $pin]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        error "eco2: no rising clock arrival at $pin in scene $scene"
+    }
+    return [list $early $late]
+}
+foreach name {{u_csr_regfile.clear_request[0]$_SDFF_PP0_} {u_stripe_control.clear_request_q[0]$_SDFF_PP0_}} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco2: no register $name"
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [[$iterm getInst] getName]
+        }
+    }
+    foreach sink [lsort $sinks] {
+        set clock_pin [get_pins "$sink/CLK"]
+        set slow [lindex [rising_arrival $clock_pin slow] 1]
+        set fast [lindex [rising_arrival $clock_pin fast] 0]
+        set data_pins [get_pins -of_objects [get_cells $sink] -filter "direction == input"]
+        set data_pins [lmap pin $data_pins {expr {[get_property $pin lib_pin_name] ne "CLK" ? $pin : [continue]}}]
+        set path [find_timing_paths -to $data_pins -path_delay min -scenes fast -group_path_count 1]
+        set hold [expr {[llength $path] ? [format %+.2f [get_property [lindex $path 0] slack]] : "none"}]
+        puts [format "eco2: leaf %s sink %s clock SS %.2f ps FF %.2f ps, FF hold %s ps" [$leaf getName] \
+            [string map {\\ ""} $sink] $slow $fast $hold]
+    }
+}
+
 # Full paths into named ends, when asked
 if {[info exists ::env(ECO2_REPORT_ENDS)]} {
     foreach pin $::env(ECO2_REPORT_ENDS) {
