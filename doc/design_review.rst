@@ -24,9 +24,9 @@ project's own checks, the kit's cells and the floorplan of release 1.2, and
 found the five faults P1 to P5. Release 1.4 (run K5) closes P1, P2 and P5.
 P3 and P4 concern the metal-only ECO that follows 1.4, whose run covers
 them. A fifth round read the plan of that ECO (ECO 2, release 1.4.1, the
-stripe-done flag) and found the six faults D1 to D6. ECO 2 is not finished
-(*ECO 2: a stripe-done flag in STATUS*), so the table gives what covers each
-of them so far, and P3 and P4 stay open.
+stripe-done flag) and found the six faults D1 to D6. Release 1.4.1 (run W1,
+*ECO 2: a stripe-done flag in STATUS*) closes P3, P4 and D1 to D6, and its
+whole sign-off run ended in SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,13 @@ of them so far, and P3 and P4 stay open.
      - medium
      - The flop takes a leaf of the same clock gate as the registers it
        joins, traced through gates and buffers.
-     - not run in 1.4, which has no fix. It is covered by the full
-       equivalence proof of the metal-only ECO that follows 1.4.
+     - closed by run W1: the request flop hangs on the leaf of the
+       ``clear_request`` registers and the core flops on that of the
+       ``clear_request_q`` registers, neither behind a clock gate, and
+       ``make eco2-equiv`` proves W1's netlist equal to the patched RTL
+       with every register free (EQUIVALENT, 28 s). Arrivals of the new
+       flops and of every other sink of both leaves, with their FF hold
+       before and after: *ECO 2*, section Clock taps.
    * - P4
      - A flop stitched by metal into a chain of 984 breaks the scan
        balance, one of the other domain breaks its chain's clock, the
@@ -262,9 +267,12 @@ of them so far, and P3 and P4 stay open.
      - Stitch into a chain of the flop's own domain that holds one flop
        fewer than the longest, rewrite the chain list, and time shift hold
        at FF.
-     - not run in 1.4. It is covered by the floorplan check and the scan
-       shift simulation on the final layout of the metal-only ECO that
-       follows 1.4.
+     - closed by run W1: the request flop in chain 15 (482 to 483), the
+       core flops in chains 12 and 13 (983 to 984 each), the chain list
+       rewritten, ``make eco2-scan-check`` shifting all 16 chains with
+       their new lengths and parities, the floorplan check's scan balance
+       of 983 to 984, and shift hold at FF on each new leg of +13.24 to
+       +73.89 ps (*ECO 2*, section Scan hops in shift mode).
    * - P5
      - 15 cells in 1.65 um2 need ``xp`` cells, which the flow bars, and the
        free area is about 23,500 um2 rather than 20,000, so the 10 um reach
@@ -283,11 +291,12 @@ of them so far, and P3 and P4 stay open.
      - high
      - Decide spare or functional by connection, and list the used spares
        against the ECO's own list.
-     - ``make eco2-check-floorplan`` and ``make eco2-spare-check`` on the
-       routed connections: 3 used flops judged as functional, 20 used
-       spares each on the list. Faults: a used flop left off the chain, a
-       spare used off the list, a used flop's clock left tied. The clock
-       report on 1.4.1's final netlist is not run yet.
+     - ``make eco2-check-floorplan``, ``make eco2-spare-check`` and the
+       clock report on W1: 3 used flops judged as functional, 20 used
+       spares each on the list, 483 ``csr_clk`` registers clocked. The
+       sign-off run of 1.4.1 caught the three planted faults: a used flop
+       with its scan pins tied, a spare used off the list, a used flop's
+       clock left tied.
    * - D2
      - No ``csr_clk`` chain holds one flop fewer than the longest, and
        each chain that gains a flop changes parity.
@@ -295,8 +304,10 @@ of them so far, and P3 and P4 stay open.
      - Request flop into chain 15, core flops into two core chains of 983,
        chain list and integration table rewritten.
      - the connections write the chain list (chains 12, 13 and 15, the
-       only core chains of 983 in 10 to 14 being 12 and 13); the scan shift
-       simulation and the integration table are not done yet.
+       only core chains of 983 in 10 to 14 being 12 and 13); ``make
+       eco2-scan-check`` shifts all 16 chains of W1, and *Occlusion Blender
+       Integration* gives the chains' lengths and parities before and
+       after.
    * - D3
      - Routing a few nets on the full database moves other wires and the
        clock trunks.
@@ -306,8 +317,10 @@ of them so far, and P3 and P4 stay open.
      - ``make eco2-route``: 46 nets routed with 0 DRC and 0 antenna
        violations, every other net byte for byte as in K5. ``make
        eco2-timing`` times every end at SS and FF; the two tapped leaves
-       still move one FF hold end from +5.17 to +3.51 ps. No sign-off run
-       yet.
+       move their other sinks by up to 4.4 ps, and one untouched FF hold
+       end moves from +5.17 to +3.51 ps in the flow's timing. Sign-off of
+       W1: setup +12.45 ps, hold +2.92 ps at FF (K5 +12.33 and +2.94), M8,
+       M9 and the grid unchanged.
    * - D4
      - A stripe end in the core cycle before a clearing write is never
        seen.
@@ -323,14 +336,15 @@ of them so far, and P3 and P4 stay open.
      - medium
      - Widen the net, the port and the pulse in the RTL patch.
      - ``eco/eco2_rtl.patch`` widens all three; the bench's clear tests
-       fail on 1.4's RTL and pass on the patched RTL. The bench on the
-       final netlist is not run yet.
+       fail on 1.4's RTL and pass on the patched RTL, and the sign-off
+       run's gate-level simulation passes them on W1's final netlist.
    * - D6
      - The used spare gates are ``dont_touch``, so the ECO cannot
        reconnect them.
      - low
      - Clear ``dont_touch`` on the spares reconnected and set it again.
-     - ``make eco2-connect`` does so for the spares and their tie nets.
+     - ``make eco2-connect`` does so for the spares and their tie nets,
+       and ``make eco2`` carries the marks into W1's database.
 
 Three smaller points were taken into the plan with the findings. The cell
 area estimate rose from 0.12 to about 0.14 um2 an instance, the skew

@@ -124,6 +124,58 @@ Cell area                    20,377.56 to 20,921.89 um2
   48.73 mW for 1.2, within the 49.5 mW of both, and idle standard-cell power 3.91 mW against 3.94 mW.
   The spares add only their leakage. Static IR drop is 0.72% on VDD and 0.94% on VSS, within 3%.
 
+Release 1.4.1 is release 1.4 with ECO 2, made in the metal layers of its routed layout (run K5). Its
+layout is run W1 and its views are in ``views/eco2/``. For release 1.4.1, read those views in place of
+the others. Every cell of 1.4, fill and spares included, keeps its place, size and orientation, and the
+outline, pins, pin order and supply straps are those of 1.4, which ``make eco2-dropin-check`` compares pin
+by pin. The sections below hold for 1.4.1 as they hold for 1.4 (*ECO 2: a stripe-done flag in STATUS*,
+in ``runs/eco2.rst``).
+
+What changes for the chip:
+
+* The masks. The fix changes wires and vias on M2 to M7 and V1 to V6 alone. M1, V7, V8, M8, M9 and every
+  base layer are those of 1.4, so a chip revision from 1.4 to 1.4.1 needs the masks of those twelve
+  layers alone.
+* STATUS bit 4, ``stripe_done``. It is set at the edge at which ``busy`` falls at the end of a stripe
+  and cleared by a write of 1 under the rules of the error flags, and bits 31 to 5 read 0 (*Occlusion
+  Blender Interface*, sections Registers and Where requests meet). Firmware that polls for the end of a
+  stripe reads this flag rather than ``busy``, which may be low for one ``csr_clk`` cycle alone between
+  stripes, and clears it only after it has read it as 1.
+* The scan chains. Three spare flops join chains 12, 13 and 15, so those chains grow by one flop and
+  change their parity. ``make eco2-scan-check`` shifted all 16 chains of the netlist of W1 with the chain
+  list that the ECO wrote, and each gave its length and parity:
+
+  ==========================  ===============  ==============================  ==============================
+  Chains                      Clock            1.4 (run K5)                    1.4.1 (run W1)
+  ==========================  ===============  ==============================  ==============================
+  0, 4 to 11, 14              ``clk``          984, true                       984, true
+  1, 2, 3                     ``clk``          983, inverted                   983, inverted
+  12, 13                      ``clk``          983, inverted                   984, true
+  15                          ``csr_clk``      482, true                       483, inverted
+  ==========================  ===============  ==============================  ==============================
+
+  The test program's chain lengths and expected data at ``scan_out[12]``, ``scan_out[13]`` and
+  ``scan_out[15]`` change accordingly; no scan port and no scan output driver changes.
+* The Liberty models are made again from W1. At a load of 4 fF the largest changes against 1.4 are
+  below (``scripts/views/compare_models.py``); the cell area is the same, 20,921.89 um2.
+
+  ===========================  ===========================  ===========================  ===========================
+  Arc                          SS                           TT                           FF
+  ===========================  ===========================  ===========================  ===========================
+  Clock tree path, ``clk``     +0.10 ps                     +0.08 ps                     +0.06 ps
+  Setup of an input            -2.54 ps (``scan_in[4]``)    -1.76 ps (``scan_in[8]``)    -1.19 ps (``scan_in[8]``)
+  Hold of an input             +2.80 ps (``scan_in[8]``)    +1.94 ps (``scan_in[8]``)    +1.32 ps (``scan_in[4]``)
+  Clock to output              +2.93 ps (``scan_out[10]``)  +1.86 ps (``scan_out[10]``)  +1.62 ps (``scan_out[10]``)
+  Minimum period, ``csr_clk``  +1.97 ps                     +1.32 ps                     +2.28 ps
+  ===========================  ===========================  ===========================  ===========================
+
+  The hand-off SDCs count the port budgets from the register nearest the mean clock arrival, which is
+  another register in W1, so the delay values of the ``clk`` ports move by 3.6 ps there and those of the
+  ``csr_clk`` ports by 0.3 ps, while the budgets stay.
+* Power. Standard-cell power at the sustained workload is 49.31 mW (sign-off, TT, run W1) against
+  49.30 mW for 1.4, within 49.5 mW, and idle standard-cell power 3.92 mW against 3.91 mW. Static IR drop
+  is 0.72% on VDD and 0.94% on VSS, as in 1.4.
+
 Outline and orientation
 =======================
 

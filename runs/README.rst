@@ -56,6 +56,7 @@ K2    K1, scan enable split, open nets fixed  ECO           +8.9     0        +4
 K3    K2, leaf groups ordered by arrival      ECO           +9.9     0        +4.2    10        0     13,597
 K4    K3, chain ends near the mean, hold 5    ECO           +10.4    0        +5.2    8         0     13,619
 K5    K4 without the order by arrival         ECO           +9.9     0        +5.1    0         0     13,774
+W1    ECO 2 on K5: 20 spares, 46 nets         ECO 2         +9.9     0        +3.5    n/a       0     13,774
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
@@ -78,7 +79,10 @@ release 1.3 at 625 ps, each a whole ``make g1600``, and S4 is its layout, made b
 (``g1600.rst``). S1 and S3 ran on settings that were changed before they were committed. The K runs are
 release 1.4 with spare islands at 709 ps, each a whole ``make spare`` on the netlist of 1.2, and K5 is
 its layout, made by ``make spare`` (``spare.rst``). K1 to K4 ran on settings that were changed before
-they were committed. Their area includes the 360.2 um2 of spare cells.
+they were committed. Their area includes the 360.2 um2 of spare cells. W1 is the layout of release
+1.4.1, ECO 2 made by ``make eco2`` on the routed database of K5 with 20 of its spare cells
+(``eco2.rst``); its 46 changed nets are routed in a scratch session with every other net held, so it has
+no overflow figure, and its WNS and hold are those of ``make eco2-timing``.
 
 RTL freeze
 ==========
@@ -107,4 +111,5 @@ Records
 * ``g1600_study.rst``: 1.1's function at 625 ps through the clock tree, and the plan for 1.3.
 * ``g1600.rst``: release 1.3, the 1.6 GHz speed grade, with runs S1 to S4.
 * ``eco1.rst`` and ``eco1_cases.rst``: ECO 1 on the routed 1.0 database, and its cases.
+* ``eco2.rst``: ECO 2, the stripe-done flag made in the metal layers of K5, release 1.4.1 (run W1).
 * ``signoff.rst``: the whole sign-off runs, first of R2 and then of the final layout.

@@ -5,10 +5,9 @@ ECO 2: a stripe-done flag in STATUS (release 1.4.1)
 Release 1.4.1 adds STATUS bit 4, ``stripe_done``, which is set at the edge at which ``busy`` falls at the
 end of a stripe and cleared by a write of 1 under the rules of the error flags (*Occlusion Blender
 Interface*, sections Registers and Where requests meet). The fix is made in the metal layers of the
-routed 1.4 block (run K5) with its spare cells. This record gives the state of that work: the function
-and its tests are in, the connections and the routing of the changed nets run on K5's database, and the
-hold fix, the proof, the ECO's final layout and its sign-off are not done yet. Release 1.4.1 does not
-exist yet, and 1.4 stays the release.
+routed 1.4 block (run K5) with its spare cells, by ``make eco2``, and its layout is run W1. No cell of
+K5 is added, removed, resized or moved, fill included, and M8, M9 and the supply grid are K5's. The
+whole sign-off run on W1 ended in SIGNOFF PASS (section Sign-off).
 
 Function and tests
 ==================
@@ -56,6 +55,8 @@ Results:
   result (the stripe end at the write's edge with the flag clear, and bits 31 to 5), so bit 31 of
   STATUS was driven high in a scratch copy once, and the check failed with ``STATUS reads 0x80000000,
   bits 31:5 must read 0``.
+* The sign-off run's gate-level simulation (``gatesim``): all 12 runs of the patched bench pass on the
+  synthesized netlist and on W1's final netlist, each from three random starts and from all ones.
 * Mutants of the patched RTL (the sign-off command's draw): 30 of 30 and 20 of 20 killed. None of them
   changes the flag's logic, so this run does not measure the new tests, and no mutant of the flag was
   made by hand.
@@ -115,6 +116,12 @@ Spare                   Island   Function                                Distanc
 The read island is the one nearest the centre of read data bit 4 and the two gates that drive the read
 value and the STATUS read decode. The hold pad is described under timing.
 
+The connections also write, for the proof, the name that the synthesis of the patched RTL gives each
+new register (``eco2_registers.txt``), taken from the register beside it: ``clear_request[2]`` gives
+``u_csr_regfile.clear_request[3]$_SDFF_PP0_``, ``clear_request_q[2]`` gives
+``u_stripe_control.clear_request_q[3]$_SDFF_PP0_``, and ``error_flags[0]`` gives
+``u_stripe_control.stripe_done$_SDFF_PP0_``.
+
 The request flop hangs on ``clknet_leaf_11_csr_clk`` (five BUFx4/BUFx8 levels and four delay buffers
 below ``csr_clk``), the two core flops on ``clknet_leaf_39_clk`` (five levels below ``clk``). Neither
 leaf passes a clock gate. The script clears ``dont_touch`` on each spare gate and tie net that it
@@ -167,26 +174,128 @@ from 52.9 to 58.2 um and from 69.7 to 73.8 um.
 
 M1, V7, M8 and M9 carry no changed wire, so the fix needs the masks of M2 to M7 and V1 to V6.
 
-Checks on the routed layout
-===========================
+Clock taps
+==========
 
-* ``make eco2-check-floorplan``: 54 passed, 273 unused spare flops left out and the 3 used ones judged
-  as functional flops (clocked, on a chain, on the scan-enable tree).
-* ``make eco2-spare-check``: 11 passed; 20 used spares, each on the ECO's list; 2,878 unused spares
-  left (133 BUFx2, 273 SDFHx1, 273 NAND2x1, 274 NOR2x1, 410 INVx1, 136 AND2x2, 137 AO22x1, the others
-  138); the worst point 9.57 um from an island, and 22.19 um from one of the 132 islands still whole.
-* With the used spares judged by connection, 1.4 reads the same pass lines and figures as before in the
-  floorplan check, the spare check and the clock report.
+``make eco2-timing`` lists every sink of the two tapped leaves on K5 and on W1, with its clock arrival
+(SS late, FF early) and its worst hold slack at FF into its data pins (flow timing, ``timing.log``):
+
+============================================  ==========================  ==========================
+Sink                                          K5: SS / FF arrival, hold   W1: SS / FF arrival, hold
+============================================  ==========================  ==========================
+``clknet_leaf_11_csr_clk``
+``spare_41_flop_0`` (``clear_request[3]``)    (not on the leaf)           310.05 / 149.21, +13.24
+``clear_request[0]``                          307.15 / 147.91, +17.34     309.81 / 148.99, +17.53
+``clear_request[1]``                          307.61 / 148.33, +14.84     310.32 / 149.45, +14.83
+``clear_request[2]``                          307.20 / 147.95, +13.61     309.87 / 149.05, +12.11
+``enable``                                    307.17 / 147.93, +17.94     309.77 / 148.96, +18.18
+``row_beats[8]``                              309.96 / 150.35, +40.85     313.11 / 151.86, +39.07
+``clknet_leaf_39_clk``
+``spare_29_flop_0`` (``clear_request_q[3]``)  (not on the leaf)           318.38 / 151.60, +12.86
+``spare_29_flop_1`` (``stripe_done``)         (not on the leaf)           318.37 / 151.60, +20.98
+``clear_request_q[0]``                        315.28 / 150.31, +15.20     319.40 / 152.38, +15.71
+``clear_request_q[1]``                        315.42 / 150.43, +16.25     319.66 / 152.58, +16.21
+``clear_request_q[2]``                        314.92 / 150.03, +15.89     319.33 / 152.32, +15.54
+``error_flags[0]``                            315.18 / 150.23, +13.20     319.40 / 152.38, +11.82
+``error_flags[1]``                            315.47 / 150.47, +16.41     319.80 / 152.69, +16.25
+``error_flags[2]``                            314.75 / 149.89, +27.91     318.95 / 152.03, +25.88
+``busy``                                      316.53 / 151.28, +20.08     320.98 / 153.66, +23.35
+``settled``                                   315.56 / 150.53, +16.71     319.97 / 152.83, +17.05
+``line_row1[0]``                              314.17 / 149.41, +21.75     319.57 / 152.51, +18.07
+``line_row1[1]``                              314.17 / 149.41, +17.79     319.57 / 152.50, +17.31
+``line_row1[2]``                              314.31 / 149.52, +16.81     319.43 / 152.40, +17.18
+``line_row1[3]``                              314.30 / 149.52, +18.37     319.46 / 152.43, +19.22
+``line_row1[4]``                              314.33 / 149.54, +11.07     319.45 / 152.42, +8.16
+============================================  ==========================  ==========================
+
+Arrivals are in ps and hold slacks in ps. The request flop's clock arrives within 0.3 ps of the
+request bits at both corners, and the core flops' 1.0 to 1.3 ps before the delayed request bits. The leaves carry one and two more sinks and more wire, so they arrive
+2.6 ps (``csr_clk``) and 4.4 ps (``clk``) later at SS, and every other sink moves with them. The worst
+other sink, ``line_row1[4]``, keeps +8.16 ps of hold at FF, above the ECO stage's 5 ps.
+
+Scan hops in shift mode
+=======================
+
+``make eco2-timing`` also times the new hops with ``constraints/shift.sdc`` (10 ns, ``scan_en`` at 1),
+each leg on W1 and the hop that it breaks on K5 (flow timing):
+
+=======  ==========================================  ===============  ===============
+Chain    Hop                                         SS setup (ns)    FF hold (ps)
+=======  ==========================================  ===============  ===============
+15       K5: ``spatial[91]`` to ``spatial[93]``      +9.88            +18.46
+15       W1: ``spatial[91]`` to the request flop     +9.88            +13.24
+15       W1: the request flop to ``spatial[93]``     +9.85            +22.09
+12       K5: ``mean[36]`` to ``mean[26]``            +9.86            +24.56
+12       W1: ``mean[36]`` to ``spare_29_flop_0``     +9.77            +33.67
+12       W1: ``spare_29_flop_0`` to ``mean[26]``     +9.70            +65.39
+13       K5: ``entry[40]`` to ``entry[28]``          +9.87            +20.21
+13       W1: ``entry[40]`` to ``spare_29_flop_1``    +9.76            +40.06
+13       W1: ``spare_29_flop_1`` to ``entry[28]``    +9.68            +73.89
+=======  ==========================================  ===============  ===============
+
+Each new leg meets hold at FF by more than the ECO stage's 5 ps without padding: the long legs carry
+their spare buffers and wire, and the request flop's legs add no wire to chain 15.
+
+Final database
+==============
+
+``make eco2`` runs the connections and the routing, then reads the spliced DEF into a database with the
+supply rules of the grid, the ``dont_touch`` marks that the connected database holds (2,898 cells and
+551 nets, ``flow/eco2/final.tcl``) and the constraints of K5, and writes ``6_1_fill.odb``. The flow's
+final report and GDS steps follow in the results variant ``eco2``, in about one minute in all. The
+final DEF has the same checksum on each rebuild (5fa3e2d2), and the flow gate reads the route check of
+the spliced layout (``make eco2-flow-check``: 0 wiring faults, 0 router violations, 0 antenna
+violations; setup +9.94 ps, hold +3.51 ps, flow timing).
+
+Proof
+=====
+
+``make eco2-equiv`` proves W1's netlist equal to the patched RTL, with the scan enable held at 0 and
+every register free: EQUIVALENT, the checker's certificate accepted, in 28 s. The proof's copy of the
+netlist gives the three used spare flops the names in ``eco2_registers.txt``, which the checker takes as
+a guess of the pairing and proves like any other; the netlist itself keeps the spare names. Without the
+names the same proof ended INCONCLUSIVE twice, after 514 s on the connected database and 516 s on W1,
+with no relation between the registers found and no difference shown. With the names of the two core
+flops swapped it ended INCONCLUSIVE after 520 s, a fail, so a wrong guess does not pass. The sign-off
+run's own proof of the final netlist against the synthesized one passed register by register, and its
+check against the RTL rests 2,481 of 48,804 compare points on 20,000 random cycles, as for K5.
+
+Checks on the final layout
+==========================
+
+The own checks on W1 (``make eco2-checks``):
+
+* floorplan check: 54 passed, 273 unused spare flops left out and the 3 used ones judged as functional
+  flops (clocked, on a chain, on the scan-enable tree);
+* flow gate: PASS (above);
+* spare check: 11 passed; 20 used spares, each on the ECO's list; 2,878 unused spares left (133 BUFx2,
+  273 SDFHx1, 273 NAND2x1, 274 NOR2x1, 410 INVx1, 136 AND2x2, 137 AO22x1, the others 138); the worst
+  point 9.57 um from an island, and 22.19 um from one of the 132 islands still whole;
+* clock report: PASS, 14,757 ``clk`` and 483 ``csr_clk`` registers, insertion delays +1.6 ps apart at
+  SS and 0.0 ps at FF, port skew 25.1 ps (``clk``) and 11.6 ps (``csr_clk``) at SS;
+* instances: 82,942 placed and 87,954 final, as in K5 (the line that counts spare cells apart counts them
+  by name, used ones included); SLVT share 5.3%;
+* port cells: PASS, 5.1 um at the worst input and 3.0 um at the worst scan output;
+* scan shift: all 16 chains shift with the chain list of the ECO, 12 and 13 at 984 flops and even
+  parity, 15 at 483 and odd parity, the others as in K5;
+* four-state reset check of the patched RTL: PASS;
+* idle power: 3.92 mW of standard cells idle against 49.18 mW busy, 7.97% (K5 3.91 mW, 7.96%);
+* drop-in: the abstract of 1.4.1 has the outline and all 387 pins of 1.4's, shape for shape; the LEF
+  lists ``VDD`` and ``VSS`` first, which is the only difference in its text.
+
+Faults planted in the configuration and caught by the sign-off run: a used spare flop with its scan
+pins on the tie net (``FAIL scan coverage``), a spare used off the ECO's list (``used but not listed``)
+and a used spare flop with its clock on the tie net (``clock pins without a propagated rising clock``).
 
 Timing
 ======
 
-``make eco2-timing`` times K5's DEF and the routed fix with the same script (``flow/eco2/timing.tcl``:
-both corners in one session, parasitics extracted from each DEF, ``constraints/func.sdc``, propagated
-clocks). These are the flow's figures, not sign-off's:
+``make eco2-timing`` times K5's DEF and W1 with the same script (``flow/eco2/timing.tcl``: both
+corners in one session, parasitics extracted from each DEF, ``constraints/func.sdc``, propagated
+clocks). These are the flow's figures:
 
 =========================  ===========  ==============  ===========
-Figure (ps)                K5           First routing   Routed fix
+Figure (ps)                K5           First routing   W1
 =========================  ===========  ==============  ===========
 Setup at SS, worst         +9.92        +8.10           +9.94
 Setup ends under 10 ps     1            2               1
@@ -202,28 +311,56 @@ alone, and the path meets hold at FF with +12.86 ps (setup +364.8 ps at SS). The
 meet the ECO stage's 5 ps: into the flag +20.98 ps, and from the flag into read data bit 4 +73.89 ps at
 FF, with 384.6 ps of setup at SS on the paths out of the flag.
 
-Ends that the fix does not touch move through the two clock leaves, which gain new sinks and are routed
-again. In the first routing ``g_lane[1].u_lane.g_tap[1].u_tap.product_high[10]`` lost 3.7 ps of setup
-(its worst path launched 3.8 ps later from a settings copy flop on ``clknet_leaf_39_clk``) and
-``u_settings_copy.last_row[11]`` lost 1.5 ps of hold at FF. In the routed fix the first end is at
-+11.06 ps (K5 +11.81), and the worst FF hold end is the scan input of
+The worst FF hold end of W1 in the flow's timing is the scan input of
 ``g_lane[0].u_lane.u_center_color_9.g_stage[8].data[18]`` at +3.51 ps (K5 +5.17 ps), under the ECO
-stage's margin of 5 ps, with its capture clock 1.7 ps later. Why that end's clock moves was not traced.
-This is the effect that the review's finding D3 names, and it comes from the leaves' own new wire and
-pins, which routing the changed nets alone cannot avoid.
+stage's margin of 5 ps, with its capture clock 1.7 ps later. That end is not on a tapped leaf, and why
+its clock moves was not traced; it meets hold, and sign-off's worst FF hold end is elsewhere.
 
-Not done
+Sign-off's timing beside K5's (whole runs, ``runs/signoff.csv``):
+
+=============================  ==============  ==============
+Figure                         K5 (1.4)        W1 (1.4.1)
+=============================  ==============  ==============
+Setup, func, SS                +12.33 ps       +12.45 ps
+Hold, func, SS                 +16.10 ps       +16.07 ps
+Hold, func and shift, FF       +2.94 ps        +2.92 ps
+Setup, shift, SS               +6.66 ns        +6.66 ns
+Port-register skew, SS         25.2 ps         25.0 ps
+=============================  ==============  ==============
+
+Power
+=====
+
+===================================================  ============  ============
+Figure (TT, sustained workload)                      K5            W1
+===================================================  ============  ============
+Standard-cell power, sign-off (limit 49.5 mW)        49.30 mW      49.31 mW
+Power with the macros, sign-off (estimate)           120.35 mW     120.36 mW
+Idle standard-cell power, ``make eco2-power-check``  3.91 mW       3.92 mW
+Static IR drop, VDD and VSS, sign-off                0.72%, 0.94%  0.72%, 0.94%
+===================================================  ============  ============
+
+Sign-off
 ========
 
-* The proof of the connected netlist against the patched RTL (``make eco2-equiv`` on the first
-  connections' database, before the hold pad and before routing) ended INCONCLUSIVE after 514 s: no relation between the registers was found,
-  and no difference was shown. The same proof of K5's unchanged netlist against the patched RTL ends in
-  NOT-EQUIVALENT within about two minutes, with the difference at ``csr_rdata[4]``, as it must without
-  the flag. Both runs print the same generic diagnosis (about 15,600 points, 654 and 660 registers
-  without a partner), so it does not locate a fault. Whether the connections are wrong or the search
-  cannot pair the three spare flops with the new registers by behaviour is not known; the bench has not
-  been run on the connected netlist either.
-* Shift-mode timing and hold on the new hops, the full list of the tapped leaves' other sinks before and
-  after, and the one FF hold end under 5 ps.
-* No final database, GDS, views, sign-off run, power, scan shift simulation, picture, integration notes
-  or run table row for 1.4.1.
+``signoff run signoff/occlusion_blender_eco2.toml --record`` on W1 ended in SIGNOFF PASS with 31 checks
+passed and antenna, levels and record not applicable (*Whole sign-off runs*, section Release 1.4.1, run
+W1). ``frozen`` found 0 changes on the base layers, pins, pin order, outline, M8, M9, V7 and V8 against
+K5's final DEF; the goals hold the cells added, removed, resized and moved at 0, and the run counts 46
+nets rerouted (``nets_rerouted``). DRC ran its 258 rules on 74 of the die's 368 windows, and LVS traced
+the metal to the cells' pins (0 opens of 96,229 nets, 0 shorts), since the kit has no LVS deck.
+
+Not checked, and weaknesses
+===========================
+
+* The proof needs the register names: without them the checker's search found no pairing of the spare
+  flops within 600 s.
+* No mutant of the sign-off draw changes the flag's logic, so the mutant score does not measure the new
+  tests.
+* One FF hold end that the fix does not touch is under the ECO stage's 5 ps margin in the flow's timing
+  (+3.51 ps), and the cause of its move was not traced.
+* The tapped leaves move every other sink's clock by up to 4.4 ps at SS; ``line_row1[4]`` keeps 8.16 ps
+  of FF hold, and no other sink was padded.
+* The test program of the chip must take chains 12, 13 and 15 at their new lengths and parities.
+* The instance check's count of spare cells is by name; the floorplan, spare and clock checks decide
+  by connection.

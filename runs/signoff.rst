@@ -57,6 +57,30 @@ release make ran.
    SIGNOFF PASS occlusion_blender_lp: 31 passed; not applicable: lock, antenna, levels
    SIGNOFF PASS occlusion_blender_g1600: 31 passed; not applicable: lock, antenna, levels
 
+Release 1.4.1, run W1
+=====================
+
+The whole run of ``signoff run signoff/occlusion_blender_eco2.toml --record`` on the layout of W1 (ECO 2
+on K5, made by ``make eco2`` at commit 621a487) ended in SIGNOFF PASS with 31 checks passed, antenna,
+levels and record not applicable, in about 25 minutes, and wrote the 1.4.1 rows of ``signoff.csv``. It
+held the base layers, pins, pin order, outline, M8, M9, V7 and V8 equal to K5's final DEF
+(``frozen``), the four cell goals at 0, proved the final netlist equal to the synthesis of the patched
+RTL register by register (``equiv``: 15,240 registers, 94 outputs, 815 macro inputs), ran the bench on
+that netlist from four starts (``gatesim``), met 49.5 mW with 49.31 mW of standard cells, and caught
+the three planted faults of the floorplan check, the spare check and the clock report.
+
+::
+
+   PASS  frozen       8 of 8 items passed, 342 s
+   PASS  slack        36 of 36 items passed, 280 s
+   PASS  clocks       16 of 16 items passed, 779 s
+   PASS  power        4 of 4 items passed, 912 s
+   PASS  ir           2 of 2 items passed, 1024 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 156 s
+   figures: ... setup_slack_ns=0.012447 hold_slack_ns=0.00292 ... standard_cell_power_mw=49.311
+   SIGNOFF PASS occlusion_blender_eco2: 31 passed; not applicable: antenna, levels, record
+
 Release 1.4, run K5
 ===================
 
