@@ -318,7 +318,9 @@ whole sign-off run ended in SIGNOFF PASS.
        violations, every other net byte for byte as in K5. ``make
        eco2-timing`` times every end at SS and FF; the two tapped leaves
        move their other sinks by up to 4.4 ps, and one untouched FF hold
-       end moves from +5.17 to +3.51 ps in the flow's timing. Sign-off of
+       end moves from +5.17 to +3.51 ps in the flow's timing, through a
+       new scan leg's coupling onto a clock trunk (*ECO 2*, section
+       Timing). Sign-off of
        W1: setup +12.45 ps, hold +2.92 ps at FF (K5 +12.33 and +2.94), M8,
        M9 and the grid unchanged.
    * - D4

@@ -313,8 +313,15 @@ FF, with 384.6 ps of setup at SS on the paths out of the flag.
 
 The worst FF hold end of W1 in the flow's timing is the scan input of
 ``g_lane[0].u_lane.u_center_color_9.g_stage[8].data[18]`` at +3.51 ps (K5 +5.17 ps), under the ECO
-stage's margin of 5 ps, with its capture clock 1.7 ps later. That end is not on a tapped leaf, and why
-its clock moves was not traced; it meets hold, and sign-off's worst FF hold end is elsewhere.
+stage's margin of 5 ps, with its capture clock 1.7 ps later. That end is not on a tapped leaf. Its
+full paths on K5 and W1 (``ECO2_REPORT_ENDS``) differ only on the capture side, at the trunk below lane
+0's clock gate 8: ``clkbuf_0__015957_`` +0.67 ps and ``clkbuf_2_3__f__015957_`` +1.00 ps. In the
+extracted wires the trunk net ``clknet_0__015957_`` grows from 20.95 to 23.35 fF, and its largest
+coupling partner in W1 is the new scan leg ``eco2_scan_in_29_flop_1`` (3.64 fF), the 116 to 142 um leg
+into the ``stripe_done`` flop, which the router laid beside that trunk. The end meets hold, and
+sign-off's worst FF hold end is elsewhere and as in K5. A later fix would keep its long legs off clock
+trunks, with a spacing rule on the new nets or the clock nets held with a wider keep-out in the scratch
+session.
 
 Sign-off's timing beside K5's (whole runs, ``runs/signoff.csv``):
 
@@ -358,7 +365,8 @@ Not checked, and weaknesses
 * No mutant of the sign-off draw changes the flag's logic, so the mutant score does not measure the new
   tests.
 * One FF hold end that the fix does not touch is under the ECO stage's 5 ps margin in the flow's timing
-  (+3.51 ps), and the cause of its move was not traced.
+  (+3.51 ps), through 3.64 fF of coupling from a new scan leg onto a clock trunk; it was not padded or
+  rerouted.
 * The tapped leaves move every other sink's clock by up to 4.4 ps at SS; ``line_row1[4]`` keeps 8.16 ps
   of FF hold, and no other sink was padded.
 * The test program of the chip must take chains 12, 13 and 15 at their new lengths and parities.
