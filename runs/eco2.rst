@@ -357,6 +357,12 @@ K5's final DEF; the goals hold the cells added, removed, resized and moved at 0,
 nets rerouted (``nets_rerouted``). DRC ran its 258 rules on 74 of the die's 368 windows, and LVS traced
 the metal to the cells' pins (0 opens of 96,229 nets, 0 shorts), since the kit has no LVS deck.
 
+``make signoff SIGNOFF_ARGS=--release`` at commit b518311 rebuilt W1 bit for bit (DEF 5fa3e2d2) from a
+rebuilt K5 (96550772) and ended in SIGNOFF PASS with nothing open for the configuration of 1.4.1, with 32
+checks (the lock and the record among them) and the five configurations of 1.0 to 1.4 also passing; the
+own checks of ``make eco2-checks`` passed in the same make, the views check among them (all views
+agree) (*Whole sign-off runs*, section Release runs of all six configurations).
+
 Not checked, and weaknesses
 ===========================
 

@@ -2,8 +2,31 @@
 Whole sign-off runs
 ===================
 
+Release runs of all six configurations
+======================================
+
+``make signoff SIGNOFF_ARGS=--release`` in the working checkout at commit b518311, which adds release
+1.4.1 and its sign-off record, rebuilt F2, E1, L1, S4, K5 and W1 from synthesis, each bit for bit (DEF
+checksums 41af14e2, 03c3c5b3, fc500959, 794bec17, 96550772 and 5fa3e2d2), and ended in SIGNOFF PASS
+with nothing open for all six configurations, each record check holding its figures to
+``signoff.csv``. Every own check of the six layouts passed, 1.4.1's with ``make eco2-cases-check`` and
+``make eco2-checks``, and the make exited 0 after 3 hours 18 minutes, sharing the machine with a CI run
+and two timing sessions for part of it. This was not a clean clone, so the build folder held the
+results of the previous session, and make rebuilt every stage because the checkout's files were newer.
+``.ci/run`` on a clean clone of commit c86f2a5, with its own home folder, passed in 21 minutes 42
+seconds while the release make ran, with K5 and W1 bit for bit.
+
+::
+
+   SIGNOFF PASS occlusion_blender: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS occlusion_blender_eco1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS occlusion_blender_lp: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS occlusion_blender_g1600: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS occlusion_blender_spare: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS occlusion_blender_eco2: 32 passed; not applicable: antenna, levels
+
 Release runs of all five configurations
-=======================================
+---------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 977fbea, which adds the spare grid
 study, CI in parallel jobs and their records to the commit below, again rebuilt F2, E1, L1, S4 and K5
