@@ -138,9 +138,9 @@ What changes for the chip:
   layers alone.
 * STATUS bit 4, ``stripe_done``. It is set at the edge at which ``busy`` falls at the end of a stripe
   and cleared by a write of 1 under the rules of the error flags, and bits 31 to 5 read 0 (*Occlusion
-  Blender Interface*, sections Registers and Where requests meet). Firmware that polls for the end of a
-  stripe reads this flag rather than ``busy``, which may be low for one ``csr_clk`` cycle alone between
-  stripes, and clears it only after it has read it as 1.
+  Blender Interface*, sections Registers and Where requests meet). Firmware polls this flag rather than
+  ``busy``, and what it learns from the flag is given in *Occlusion Blender Specification*, section
+  Stream join and stripe control.
 * The scan chains. Three spare flops join chains 12, 13 and 15, so those chains grow by one flop and
   change their parity. ``make eco2-scan-check`` shifted all 16 chains of the netlist of W1 with the chain
   list that the ECO wrote, and each gave its length and parity:
@@ -263,31 +263,11 @@ in *Occlusion blender block views*, section Timing models.
 Resets
 ======
 
-Both resets are synchronous and active low. ``rst_n`` belongs to ``clk`` and ``csr_rst_n`` to
-``csr_clk``, and the domain's clock must run while its reset is held. Each reset is registered once
-and then fanned out through a duplicated second stage. A domain is in reset from the second cycle
-after its reset input falls to the second cycle after it rises. Each reset acts on its own domain
-alone, so you can assert either one without the other (*Occlusion Blender Specification*, section
-Resets).
-
-Core reset (``rst_n``)
-   ``cam_tready``, ``rnd_tready`` and ``out_tvalid`` are held low. The skid buffers, the pipeline,
-   the output FIFO, the stripe state and the STATUS error flags are cleared, so the stripe in
-   progress and the beats in the FIFO are lost. The register file keeps its values and AXI4-Lite
-   accesses go on, with STATUS reading 0.
-
-Register-file reset (``csr_rst_n``)
-   The AXI4-Lite ready and valid outputs are held low, the registers return to their reset values,
-   and an access that has not been answered is abandoned without a response. The core finishes its
-   stripe with its settings copy and then loads the reset values, in which CTRL.enable is clear.
-   The error flags and ``busy`` belong to the core and are not cleared.
-
-After either reset ends, the domain's ready outputs rise, and a transfer offered in the first cycle
-in which its ready is high is accepted (*Occlusion Blender Interface*, section Where requests meet).
-After a core reset, each input discards beats without ``tuser`` and sets ``dropped`` while
-CTRL.enable is set, and the next stripe starts when both inputs present a beat with ``tuser`` set.
-After a register-file reset the first access sees the reset values, and no stripe starts until you
-write CTRL.enable again.
+``rst_n`` belongs to ``clk`` and ``csr_rst_n`` to ``csr_clk``. Both are synchronous, so the domain's
+clock must run while its reset is held. Each acts on its own domain alone, and you can assert either
+one without the other. When a domain is in reset and what each reset clears are given in *Occlusion
+Blender Specification*, section Resets, and what happens to transfers, flags and stripes around a
+reset in *Occlusion Blender Interface*, section Where requests meet.
 
 The documents set no minimum length for either reset. The testbench holds both resets low for 13
 core cycles at the start, and later ``rst_n`` for 10 and 20 core cycles and ``csr_rst_n`` for 6

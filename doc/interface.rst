@@ -169,23 +169,26 @@ offset is unmapped.
    * - STATUS
      - ``busy``
      - 0
-     - Read only. Set from the first pair of a stripe to the stripe's end,
-       when the pipeline and output FIFO have drained.
+     - Read only. Set at the core edge that takes the stripe's first pair
+       from the skid buffers. Cleared at the edge after the handshake of the
+       stripe's last output beat, or, for a stripe without output, at the
+       stripe end given in *Occlusion Blender Specification*, section Stream
+       join and stripe control.
    * - STATUS
      - ``pair_error``
      - 1
-     - Set when the two inputs differ in ``tlast`` or ``tuser`` on a pair
-       taken inside a stripe. Write 1 to clear.
+     - Set at the edge that takes a pair inside a stripe on which the two
+       inputs differ in ``tlast`` or ``tuser``. Write 1 to clear.
    * - STATUS
      - ``geometry_error``
      - 2
-     - Set when the camera ``tlast`` or ``tuser`` of a pair disagrees with
-       its position by GEOMETRY. Write 1 to clear.
+     - Set at the edge that takes a pair whose camera ``tlast`` or ``tuser``
+       disagrees with its position by GEOMETRY. Write 1 to clear.
    * - STATUS
      - ``dropped``
      - 3
-     - Set when an input discards a beat without ``tuser`` between
-       stripes. Write 1 to clear.
+     - Set at the edge at which an input discards a beat without ``tuser``
+       between stripes. Write 1 to clear.
    * - STATUS
      - ``stripe_done``
      - 4
@@ -304,7 +307,8 @@ Where requests meet
      - The flags and ``busy`` keep their values. The reset holds the clear
        requests low, so a clearing write that the reset abandons before it
        is performed clears nothing; a request already raised reaches the
-       core and clears as usual.
+       core and clears as usual. A clearing write performed at the edge at
+       which the reset state begins still clears.
    * - A write and a read of one address performed at one ``csr_clk`` edge
      - The read returns the value before the write.
    * - A settings write and a stripe
@@ -322,7 +326,11 @@ Where requests meet
        states. The stripe goes on by GEOMETRY and its output is computed
        from the pairs as taken. After it ends, each input discards beats
        without ``tuser`` on its own and sets ``dropped``, and the next
-       stripe starts when both heads carry ``tuser``.
+       stripe starts when both heads carry ``tuser``. The block cannot tell
+       one stripe from another, so a beat lost on one input can leave the
+       inputs a stripe apart from then on, with no further flag. To realign,
+       stop both streams, reset the core and restart both at the same
+       stripe.
    * - Beats without ``tuser`` while no stripe is in progress
      - Each input discards them independently and sets ``dropped``, as
        long as the settings copy has ``enable`` set.
@@ -337,13 +345,19 @@ Where requests meet
    * - A core reset in mid-traffic
      - The block behaves as *Occlusion Blender Specification*, section
        Resets, describes. The stripe in progress and the beats in the
-       output FIFO are lost, and STATUS reads 0. After the reset the rest
-       of the interrupted stripe is discarded with ``dropped`` set until
-       both inputs present ``tuser``.
+       output FIFO are lost. After the reset the rest of the interrupted
+       stripe is discarded with ``dropped`` set until both inputs present
+       ``tuser``.
    * - A register-file reset in mid-traffic
      - A write or read that has not been answered is abandoned without a
-       response. The core finishes its stripe with its settings copy and
-       then loads the reset values, in which ``enable`` is clear.
+       response. The core finishes its stripe with its settings copy. From
+       release 1.5, a stripe that starts before the register file's
+       registers reset runs with the old settings. Once they have been reset
+       for two core cycles, no stripe starts until CTRL.enable is written
+       again. A stripe that starts in between runs with the old settings or
+       waits, and it never mixes old and reset values. In releases 1.0 to
+       1.4.1 a stripe that starts in between can run with a mix of old and
+       reset values.
    * - The first access after a reset ends
      - The domain's ready outputs rise once it has left reset. A transfer
        offered in the first cycle that its ready is high is accepted and
@@ -356,17 +370,20 @@ Measured figures
 ================
 
 The testbench measures these figures with the definitions of *Occlusion
-Blender Specification*, section Pipeline. Runs with output backpressure
-measure latency only for beats that did not wait for ``out_tready``, and
-every run that measures latency checks it against the limit.
+Blender Specification*, section Pipeline, which also gives the latency
+with one lane. Runs with output backpressure measure latency only for
+beats that did not wait for ``out_tready``, and every run that measures
+latency checks it against the limit. A beat waited for ``out_tready`` when
+``out_tready`` was low at an edge between its input pair's handshake and
+its own.
 
-==========================  ==============  ============  ==============
-Figure                      Limit           Plan          Bench run
-==========================  ==============  ============  ==============
-``latency_cycles``          at most 24      21            workload
-``pixels_per_lane_cycle``   at least 1.0    1.0           workload
-idle power ratio            at most 14%     none          workload
-==========================  ==============  ============  ==============
+==========================  ==============  ==============  ==============
+Figure                      Limit           Plan            Bench run
+==========================  ==============  ==============  ==============
+``latency_cycles``          at most 24      21, two lanes   workload
+``pixels_per_lane_cycle``   at least 1.0    1.0             workload
+idle power ratio            at most 14%     none            workload
+==========================  ==============  ==============  ==============
 
 The latency is counted in core cycles and is the same in both speed
 grades. In time it is:

@@ -43,10 +43,11 @@ Lanes
 The parameter ``LANES`` (1 or 2) sets how many centre pixels the block
 filters in each core cycle. The planned value is 2, with which the block
 takes one beat pair and produces one output beat every cycle. If you build
-it with one lane, it takes a beat every second cycle and holds the inputs
-off through their ``tready``. Each lane owns a copy of the window, 25 tap units, the adder
-trees, the two dividers, the class means and the blender, which is why the
-lane count is the main lever on size.
+it with one lane, it takes a pair no sooner than two cycles after the one
+before and holds the inputs off through their ``tready``. Each lane owns a
+copy of the window, 25 tap units, the adder trees, the two dividers, the
+class means and the blender, which is why the lane count is the main lever
+on size.
 
 
 Targets
@@ -223,14 +224,16 @@ Inside a stripe
 
 Stripe end
    After the last pair (row ``rows - 1``, beat ``row_beats - 1``) is taken,
-   no pair is taken until the pipeline and the output FIFO are empty. The
-   stripe then ends, ``busy`` falls and the settings copy reloads. A stripe
-   without output ends the same way. From release 1.4.1 (ECO 2) the edge at
-   which ``busy`` falls also sets the sticky flag ``stripe_done`` in STATUS,
-   so that firmware that polls STATUS sees every stripe end, even when the
-   next stripe starts before its poll and ``busy`` was low for one
-   ``csr_clk`` cycle only. Releases 1.0 to 1.4 have no such flag, and STATUS
-   bit 4 reads 0 in them.
+   no pair is taken until the input, compare, buffer access and window
+   stages are empty and the stripe's last output beat has left. The stripe
+   then ends, ``busy`` falls and the settings copy reloads. A stripe
+   without output ends once those stages are empty. From release 1.4.1
+   (ECO 2) the edge at which ``busy`` falls also sets the sticky flag
+   ``stripe_done`` in STATUS, so that firmware that polls STATUS sees that a
+   stripe has ended since it last cleared the flag, even when the next
+   stripe starts before its poll and ``busy`` was low for one ``csr_clk``
+   cycle only. The flag does not count stripe ends. Releases 1.0 to 1.4
+   have no such flag, and STATUS bit 4 reads 0 in them.
 
 The output is therefore a function of the two input beat sequences and of
 each stripe's settings alone. Bubbles and backpressure change when beats
@@ -319,16 +322,17 @@ centre pixel is sampled with ``out_tvalid`` and ``out_tready`` high. Then
    latency = t_out - t_in - 1
 
 Both pixels of an output beat share the latency of the beat. The limit is
-24 cycles. The design uses 21, and the other 3 are held in reserve for
-balancing stages from placed timing. The testbench reports the largest
-latency over every output pixel of its workload run, the last rows of each
-stripe included, as ``latency_cycles``.
+24 cycles. The design uses 21 with two lanes, and the other 3 are held in
+reserve for balancing stages from placed timing. With one lane the latency
+is 22 to 24 cycles, 24 with both inputs always valid. The testbench reports
+the largest latency over every output pixel of its workload run, the last
+rows of each stripe included, as ``latency_cycles``.
 
 Throughput
 ----------
 
-Throughput is measured on a stripe with both inputs always valid and the
-output always ready:
+Throughput is measured on a stripe that starts with the block idle, with
+both inputs always valid and the output always ready:
 
 ::
 
@@ -456,7 +460,9 @@ Resets
 Both resets are synchronous and active low. Each reset input is registered
 once and then fanned out through a duplicated second stage of registers. A
 domain is in reset from the second cycle after its reset input falls to
-the second cycle after it rises. A reset acts on its own domain only, and
+the second cycle after it rises. Its ready and valid outputs are low from
+the start of the first of these cycles, and its registers take their reset
+values at the edge that ends it. A reset acts on its own domain only, and
 no port accepts a transfer while the logic behind it is in reset.
 
 Core reset (``rst_n``)
@@ -466,15 +472,16 @@ Core reset (``rst_n``)
    progress is forgotten.
    The next stripe starts at the next pair of ``tuser`` beats, as any
    stripe does. The register file keeps its values, and AXI4-Lite accesses
-   go on (STATUS then reads 0).
+   go on (STATUS reads 0 once these are cleared).
 
 Register-file reset (``csr_rst_n``)
    ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid`` and
    ``csr_rvalid`` are low, the registers return to their reset values and
    the clear requests are low. The core finishes the stripe in progress
-   with its settings copy. At its next idle cycle the copy loads the reset
-   values, in which ``enable`` is clear, so no further stripe starts until
-   CTRL.enable is written again.
+   with its settings copy. Once the copy has loaded the reset values, in
+   which ``enable`` is clear, no stripe starts until CTRL.enable is written
+   again. The settings of a stripe that starts around the reset are given
+   in *Occlusion Blender Interface*, section Where requests meet.
 
 
 Clock gating and idle power
