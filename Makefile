@@ -77,8 +77,8 @@ include g1600.mk
 # Release 1.4, the 1.41 GHz block with spare cells
 include spare.mk
 
-# Release 1.4.1, ECO 2 in the metal layers of 1.4
-include eco2.mk
+# Release 1.5, the repairs of the stripe start laid out again
+include eco3.mk
 
 .PHONY: final
 final: gds
@@ -142,8 +142,8 @@ ci:
 
 CI_STEP = $(MAKE) --no-print-directory -j1
 .PHONY: ci-jobs ci-cases ci-function ci-rtl ci-base ci-base-checks ci-eco1 ci-lp-synth ci-lp ci-g1600 ci-g1600-checks \
-	ci-spare ci-spare-checks ci-eco2
-ci-jobs: ci-function ci-base-checks ci-eco1 ci-lp ci-g1600-checks ci-spare-checks ci-eco2
+	ci-spare ci-spare-checks ci-eco3
+ci-jobs: ci-function ci-base-checks ci-eco1 ci-lp ci-g1600-checks ci-spare-checks ci-eco3
 
 ci-cases:
 	$(CI_STEP) model-check cases-check arith-check
@@ -181,8 +181,8 @@ ci-spare: ci-lp-synth
 ci-spare-checks: ci-spare ci-eco1
 	$(CI_STEP) spare-ci-checks
 
-ci-eco2: ci-spare ci-rtl
-	$(CI_STEP) eco2-ci
+ci-eco3: ci-spare ci-rtl
+	$(CI_STEP) eco3-ci
 
 # Own checks on the routed design, the final layout unless CHECKED_RESULTS names another
 CHECKED_RESULTS ?= $(FINAL_RESULTS)
@@ -205,8 +205,8 @@ power-check:
 		--sdc $(CHECKED_RESULTS)/6_final.sdc --spef $(CHECKED_RESULTS)/6_final.spef --build $(CHECKS_DIR)/power
 
 # Whole sign-off from a clean checkout: the 1.0 block to its final GDS, ECO 1 on it, the low-power block
-# of 1.2, the 1.6 GHz block of 1.3, the block with spare cells of 1.4, the sign-off command on each, and
-# the own checks. SIGNOFF_ARGS takes --release and --record.
+# of 1.2, the 1.6 GHz block of 1.3, the block with spare cells of 1.4, the block of 1.5, the sign-off
+# command on each, and the own checks. SIGNOFF_ARGS takes --release and --record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: final
@@ -215,7 +215,7 @@ signoff: final
 	$(MAKE) --no-print-directory lp lp-handoff
 	$(MAKE) --no-print-directory g1600 g1600-design g1600-handoff
 	$(MAKE) --no-print-directory spare spare-handoff
-	$(MAKE) --no-print-directory eco2 eco2-synth eco2-handoff
+	$(MAKE) --no-print-directory eco3 eco3-handoff
 	status=0; \
 	signoff run signoff/occlusion_blender.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender || status=1; \
 	signoff run signoff/occlusion_blender_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco1 \
@@ -226,7 +226,7 @@ signoff: final
 		|| status=1; \
 	signoff run signoff/occlusion_blender_spare.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_spare \
 		|| status=1; \
-	signoff run signoff/occlusion_blender_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco2 \
+	signoff run signoff/occlusion_blender_eco3.toml $(SIGNOFF_ARGS) --out build/signoff/occlusion_blender_eco3 \
 		|| status=1; \
 	$(MAKE) --no-print-directory -k check-floorplan flow-check equiv check-static scan-check power-check xcheck \
 		arith-check views-check || status=1; \
@@ -234,5 +234,5 @@ signoff: final
 	$(MAKE) --no-print-directory -k lp-checks || status=1; \
 	$(MAKE) --no-print-directory -k g1600-checks || status=1; \
 	$(MAKE) --no-print-directory -k spare-checks || status=1; \
-	$(MAKE) --no-print-directory -k eco2-cases-check eco2-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco3-cases-check eco3-bench-lanes1 eco3-checks || status=1; \
 	exit $$status

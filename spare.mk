@@ -17,8 +17,10 @@ SPARE_SETTINGS = $(wildcard flow/spare/*.mk flow/spare/*.tcl flow/g1600/*.tcl) $
 .PHONY: spare spare-floorplan spare-place spare-cts spare-grt spare-route spare-gds
 
 # Layout stages on the netlist of 1.2, which is the synthesis of the patched RTL at 709 ps with the
-# settings of 1.2, made again when the netlist or any setting changes
-$(SPARE_RESULTS)/1_2_yosys.v: $(LP_SYNTH_DIR)/occlusion_blender.v $(SPARE_SETTINGS)
+# settings of 1.2, made again when the netlist or any setting changes. Release 1.5 lays out its own
+# netlist with the same settings in a variant of its own (SPARE_NETLIST_SOURCE).
+SPARE_NETLIST_SOURCE ?= $(LP_SYNTH_DIR)/occlusion_blender.v
+$(SPARE_RESULTS)/1_2_yosys.v: $(SPARE_NETLIST_SOURCE) $(SPARE_SETTINGS)
 	mkdir -p $(SPARE_RESULTS)
 	rm -f $(SPARE_RESULTS)/[1-6]_*
 	cp $< $@
