@@ -26,7 +26,13 @@ P3 and P4 concern the metal-only ECO that follows 1.4, whose run covers
 them. A fifth round read the plan of that ECO (ECO 2, release 1.4.1, the
 stripe-done flag) and found the six faults D1 to D6. Release 1.4.1 (run W1,
 *ECO 2: a stripe-done flag in STATUS*) closes P3, P4 and D1 to D6, and its
-whole sign-off run ended in SIGNOFF PASS.
+whole sign-off run ended in SIGNOFF PASS. Two faults of release 1.4.1 at
+the stripe start were found after its release, T1 and T2, of which T1 is a
+case that the fix of S1 left open. Release 1.5 repairs both in the RTL and
+is laid out again (*Release 1.5: the stripe start repaired*). A sixth
+round read the plan of 1.5 against the requirements and found the five
+faults V1 to V5. All five lay in the documents, which were fixed, and the
+RTL of 1.5 already behaved as the fixed text states.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +353,71 @@ whole sign-off run ended in SIGNOFF PASS.
      - Clear ``dont_touch`` on the spares reconnected and set it again.
      - ``make eco2-connect`` does so for the spares and their tie nets,
        and ``make eco2`` carries the marks into W1's database.
+   * - T1
+     - A core reset while one input's first beat of a stripe waits in its
+       skid buffer for the other's loses that beat alone. That input then
+       discards the rest of its stripe, and every later stripe blends the
+       camera beats of one stripe with the rendered beats of another.
+     - high
+     - Between stripes a first beat waits at its port until both inputs
+       present one, and both are accepted at one edge, so a core reset
+       loses the first beats of a stripe on both inputs or on neither.
+     - bench run core_reset: the failing case and a sweep of 76 reset
+       points, camera or rendered first, idle or draining. Both fail on
+       1.4.1's RTL and pass on 1.5's.
+   * - T2
+     - A register-file reset one core cycle before a stripe ends starts
+       the next stripe with a settings copy that mixes old and reset
+       values, here GEOMETRY at its reset value, so the stripe takes
+       656,384 pairs.
+     - high
+     - The copy does not load in the cycle in which a stripe starts, so a
+       stripe runs with exactly the copy from which its start was
+       decided.
+     - bench run csr_reset: the failing case and a sweep of 42 points
+       back to back and from idle. Both fail on 1.4.1's RTL and pass on
+       1.5's.
+   * - V1
+     - The text of 1.5 let a stripe that follows another back to back
+       start on the copy of the stripe before, so a CTRL.enable clear or a
+       register-file reset during a stripe would not act at its end.
+     - high
+     - State the rule in edges: the copy loads at the edge after every
+       cycle with no stripe in progress and none starting, and a stripe
+       starts only once the copy has loaded after the previous one.
+     - *Occlusion Blender Specification*, section Stream join and stripe
+       control; bench runs stripes (CTRL.enable cleared in a stripe) and
+       csr_reset (the sweep back to back).
+   * - V2
+     - The text let an input accept a beat between stripes into a full
+       skid buffer, and did not say that discards wait for ``enable``.
+     - medium
+     - Accept only while the buffer has room, join first beats only when
+       both buffers have room, and give the join edge as the earliest.
+     - *Occlusion Blender Interface*, section Handshakes.
+   * - V3
+     - "Both ``tready`` rise for one cycle" would cost one cycle of each
+       stripe and a throughput below 1.0.
+     - low
+     - From the edge that accepts the first beats each input follows the
+       rule inside a stripe.
+     - the Interface's section Handshakes; bench run workload measures
+       1.000 on 1.5's RTL.
+   * - V4
+     - The procedure to realign after a lost beat (stop both streams,
+       reset the core, restart) fails once a first beat can wait at a
+       port, because a source may not withdraw a presented beat.
+     - medium
+     - Reset both sources with the core.
+     - *Occlusion Blender Interface*, section Where requests meet; the
+       bench's reset sub-runs drop ``tvalid`` only while the core is in
+       reset.
+   * - V5
+     - The macro rows were compared with the first-estimate core (126 um
+       and a 57 um band) rather than the frozen one.
+     - low
+     - Recompute from the frozen core: 131.2 um and about 62 um.
+     - *Occlusion Blender Specification*, section Sizes and margins.
 
 Three smaller points were taken into the plan with the findings. The cell
 area estimate rose from 0.12 to about 0.14 um2 an instance, the skew

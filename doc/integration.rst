@@ -176,6 +176,61 @@ What changes for the chip:
   49.30 mW for 1.4, within 49.5 mW, and idle standard-cell power 3.92 mW against 3.91 mW. Static IR drop
   is 0.72% on VDD and 0.94% on VSS, as in 1.4.
 
+Release 1.5 has the function of 1.4.1 with two repairs at the stripe start, laid out again from
+synthesis with the settings of 1.4 (*Release 1.5: the stripe start repaired*, in ``runs/eco3.rst``). Its
+layout is run N1 and its views are in ``views/eco3/``. For release 1.5, read those views in place of the
+others. The abstract is the drop-in of 1.4, which ``make eco3-dropin-check`` compares pin by pin, so the
+outline, pin, reset and supply sections below hold for 1.5 as they stand, as do the clocks and budgets of
+1.4. Its 138 spare islands are those of 1.4 in kind and place, and a later metal-only fix of 1.5 follows
+the rules given for 1.4.
+
+What changes for the chip:
+
+* The stream handshake. Between stripes ``cam_tready`` and ``rnd_tready`` stay low until a beat is
+  presented, and a first beat (``tuser`` set) waits at its port until the other input presents one too
+  (*Occlusion Blender Interface*, section Handshakes). Both sources must hold a presented beat valid
+  and unchanged until it is accepted, as AXI4-Stream requires. A source that is stopped must be reset
+  with the core before the streams start again, because a first beat may be waiting at its port. Inside
+  a stripe the handshake is that of 1.4.
+* The settings copy. A stripe runs with exactly the copy from which its start was decided, also when
+  the register file is reset at a stripe start (*Occlusion Blender Specification*, section Stream join
+  and stripe control). Firmware writes the settings and CTRL.enable as before.
+* The masks. 1.5 is a new layout, so every layer changes. The chip revision from 1.4.1 needs a full
+  mask set.
+* The scan chains. The chains are stitched again. ``make eco3-scan-check`` shifted all 16 chains of the
+  netlist of N1 with its chain list, and each gave its length and parity:
+
+  ==========================  ===============  ==============================  ==============================
+  Chains                      Clock            1.4.1 (run W1)                  1.5 (run N1)
+  ==========================  ===============  ==============================  ==============================
+  0, 4, 6 to 11, 14           ``clk``          984, true                       984, true
+  1, 2, 3                     ``clk``          983, inverted                   984, true
+  5                           ``clk``          984, true                       985, inverted
+  12, 13                      ``clk``          984, true                       984, true
+  15                          ``csr_clk``      483, inverted                   483, inverted
+  ==========================  ===============  ==============================  ==============================
+
+  The test program's chain lengths and expected data change with them.
+* The Liberty models come from a new layout, so the top must be timed again with them. At a load of
+  4 fF the largest changes against 1.4.1 are below (``scripts/views/compare_models.py``). ``cam_tuser``
+  now also reaches the rendered input's ``tready`` register, which raises its setup time, and it stays
+  within the camera's budget.
+
+  ===========================  ===========================  ===========================  ===========================
+  Arc                          SS                           TT                           FF
+  ===========================  ===========================  ===========================  ===========================
+  Clock tree, ``csr_clk``      -23.33 ps                    -16.69 ps                    -13.42 ps
+  Setup of an input            +101.40 ps (``cam_tuser``)   +73.94 ps (``cam_tuser``)    +62.94 ps (``cam_tuser``)
+  Hold of an input             -56.56 ps (``rst_n``)        -37.51 ps (``rst_n``)        -31.76 ps (``rst_n``)
+  Clock to output              -91.38 ps (``csr_rdata``)    -62.06 ps (``csr_rdata``)    -45.57 ps (``csr_rdata``)
+  Minimum period, ``csr_clk``  -113.90 ps                   -81.23 ps                    -58.85 ps
+  Cell area                    20,921.89 to 20,902.94 um2
+  ===========================  ===========================  ===========================  ===========================
+
+* Power. Standard-cell power at the sustained workload is 49.47 mW (sign-off, TT, run N1) against
+  49.31 mW for 1.4.1, within 49.5 mW, and idle standard-cell power 4.06 mW against 3.92 mW. Static IR
+  drop is 0.72% on VDD and 0.94% on VSS, as in 1.4.1.
+
 Outline and orientation
 =======================
 

@@ -67,7 +67,7 @@ Port                  Dir   Width  Clock        Edge   Budget
 ``scan_out``          out   16     per chain    south  320 ps
 ====================  ====  =====  ===========  =====  ==========
 
-The clock periods in the table are those of releases 1.0 to 1.2. Release
+The clock periods in the table are those of every release but 1.3. Release
 1.3, the 1.6 GHz grade, runs ``clk`` at 625 ps and ``csr_clk`` at
 1,250 ps, with the same budgets in picoseconds and the same pins. The two
 clocks, their phase and the skew allowed between their pins are described
@@ -113,6 +113,20 @@ beats after that edge. It therefore falls only when the buffer is full,
 and it stays high while the core takes a beat every cycle. The two inputs
 can stall independently, because the core takes a pair only when both
 buffers hold a beat.
+
+From release 1.5 that rule holds inside a stripe. Between stripes, as
+*Occlusion Blender Specification*, section Stream join and stripe
+control, defines them, an input accepts only a beat that it has seen
+waiting at its port in the cycle before, and only while its buffer holds
+fewer than two beats after that edge. A beat without ``tuser`` is then
+accepted, one every second cycle at most, and the core discards it as
+that section gives. A beat with ``tuser`` waits until the other input,
+also between stripes, presents one too and both buffers have room. Both
+``tready`` then rise, so that the two first beats are accepted at one
+edge, at the earliest the second edge after the later of the two was
+presented, and from that edge each input follows the rule above. Each
+source must therefore keep a presented beat valid and unchanged until it
+is accepted, as AXI4-Stream requires.
 
 On the inputs ``tuser`` marks the first beat of a stripe and ``tlast`` the
 last beat of a row. The core finds the start of a stripe by ``tuser`` and
@@ -329,11 +343,15 @@ Where requests meet
        stripe starts when both heads carry ``tuser``. The block cannot tell
        one stripe from another, so a beat lost on one input can leave the
        inputs a stripe apart from then on, with no further flag. To realign,
-       stop both streams, reset the core and restart both at the same
-       stripe.
+       stop both streams, reset the core together with both sources and
+       restart both at the same stripe. From release 1.5 a first beat can
+       wait at a port, and a source may withdraw a presented beat only in
+       its own reset.
    * - Beats without ``tuser`` while no stripe is in progress
      - Each input discards them independently and sets ``dropped``, as
-       long as the settings copy has ``enable`` set.
+       long as the settings copy has ``enable`` set. From release 1.5 an
+       input between stripes accepts them one every second cycle at most
+       (section Handshakes).
    * - One input pauses
      - The other input's skid buffer fills and its ``tready`` falls. Pairs
        are taken again when both buffers hold a beat. The data do not
@@ -347,7 +365,13 @@ Where requests meet
        Resets, describes. The stripe in progress and the beats in the
        output FIFO are lost. After the reset the rest of the interrupted
        stripe is discarded with ``dropped`` set until both inputs present
-       ``tuser``.
+       ``tuser``. From release 1.5 the first beats of a stripe are accepted
+       on both inputs at one edge, so the reset loses them on both inputs
+       or on neither, and the first stripe that both inputs send whole
+       after it is blended correctly. In releases 1.0 to 1.4.1 a first beat
+       that waits in one skid buffer alone is lost, and every later stripe
+       then blends the camera beats of one stripe with the rendered beats
+       of another.
    * - A register-file reset in mid-traffic
      - A write or read that has not been answered is abandoned without a
        response. The core finishes its stripe with its settings copy. From
@@ -362,8 +386,12 @@ Where requests meet
      - The domain's ready outputs rise once it has left reset. A transfer
        offered in the first cycle that its ready is high is accepted and
        handled as any other. After a core reset a beat starts a stripe
-       only when both heads carry ``tuser``. After a register-file reset
-       an access sees the reset values.
+       only when both heads carry ``tuser``. From release 1.5 the inputs
+       are between stripes after a core reset, so ``cam_tready`` and
+       ``rnd_tready`` rise as section Handshakes gives for that state:
+       first beats presented on both inputs in the first cycle after the
+       reset are accepted at the second edge after it. After a
+       register-file reset an access sees the reset values.
 
 
 Measured figures
@@ -388,12 +416,12 @@ idle power ratio            at most 14%     none            workload
 The latency is counted in core cycles and is the same in both speed
 grades. In time it is:
 
-========  ==========  ==================  ==================
-Grade     Releases    Latency             Latency limit
-========  ==========  ==================  ==================
-1.41 GHz  1.0 to 1.2  21 cycles, 14.9 ns  24 cycles, 17.0 ns
-1.6 GHz   1.3         21 cycles, 13.1 ns  24 cycles, 15.0 ns
-========  ==========  ==================  ==================
+========  ===========  ==================  ==================
+Grade     Releases     Latency             Latency limit
+========  ===========  ==================  ==================
+1.41 GHz  all but 1.3  21 cycles, 14.9 ns  24 cycles, 17.0 ns
+1.6 GHz   1.3          21 cycles, 13.1 ns  24 cycles, 15.0 ns
+========  ===========  ==================  ==================
 
 The workload run keeps both inputs valid and the output ready, then runs
 at least 1,500 idle cycles with the clocks running. It prints the start

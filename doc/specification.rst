@@ -213,6 +213,18 @@ Stripe start
    starts. While ``enable`` is clear nothing is taken or discarded, so the
    buffers fill and ``tready`` falls.
 
+   From release 1.5 the two inputs accept the first beats of a stripe at
+   one edge. Between stripes an input leaves a beat with ``tuser`` set at
+   its port until the other input, also between stripes, presents one too
+   and both skid buffers have room (*Occlusion Blender Interface*, section
+   Handshakes). This does not depend on ``enable``. An input is between
+   stripes after a core reset, and from the edge at which it has accepted
+   as many beats as GEOMETRY gives for the stripe in progress until it
+   accepts the next first beat. A core reset therefore loses the first beats of a stripe on
+   both inputs or on neither. In releases 1.0 to 1.4.1 a first beat that
+   waits in one skid buffer alone is lost at a core reset, and the two
+   inputs then stay a stripe apart.
+
 Inside a stripe
    Pairs are taken by position. The core counts beats and rows from its
    settings copy and uses ``tlast`` and ``tuser`` only to check them. For
@@ -240,9 +252,14 @@ each stripe's settings alone. Bubbles and backpressure change when beats
 move, never what they carry.
 
 The settings copy holds CTRL.enable, GEOMETRY, DEPTH, FILTER, SPATIAL and
-RANGE. The core loads it from the register file in every core cycle in
-which no stripe is in progress, and holds it from the first pair of a
-stripe to the stripe's end. A register that you write during a stripe
+RANGE. The core loads it from the register file at the edge after every
+core cycle in which no stripe is in progress and none starts, so the
+first load after a stripe is at the edge after the one at which ``busy``
+falls. A stripe can start only once the copy has loaded since the
+previous stripe ended, and it holds the copy from the cycle in which it
+starts to its end. A stripe therefore runs with exactly the copy from
+which its start was decided. This holds from release 1.5. Releases 1.0 to
+1.4.1 load the copy once more at the edge that takes the first pair. A register that you write during a stripe
 therefore acts from the next stripe on.
 
 
@@ -430,7 +447,7 @@ modes are timed with 5% on-chip variation on cells and nets.
 Speed grades
 ------------
 
-Releases 1.0 to 1.2 run at the clocks above. Release 1.3 is the 1.6 GHz
+Every release but 1.3 runs at the clocks above. Release 1.3 is the 1.6 GHz
 grade of the function of 1.1, with ``clk`` at 625 ps and ``csr_clk`` at
 1,250 ps, still divided by two from ``clk`` and synchronous to it. The
 ports, pins, supplies and outline are those of 1.1, so the chip can take
@@ -441,12 +458,12 @@ the same 21 stages, and the FIFO depth of 24 serves both grades. The
 latency in cycles is therefore the same, and only its length in time
 changes.
 
-========  ==========  =======  ===========  ==================  ==================
-Grade     Releases    ``clk``  ``csr_clk``  Latency             Latency limit
-========  ==========  =======  ===========  ==================  ==================
-1.41 GHz  1.0 to 1.2  709 ps   1,418 ps     21 cycles, 14.9 ns  24 cycles, 17.0 ns
-1.6 GHz   1.3         625 ps   1,250 ps     21 cycles, 13.1 ns  24 cycles, 15.0 ns
-========  ==========  =======  ===========  ==================  ==================
+========  ===========  =======  ===========  ==================  ==================
+Grade     Releases     ``clk``  ``csr_clk``  Latency             Latency limit
+========  ===========  =======  ===========  ==================  ==================
+1.41 GHz  all but 1.3  709 ps   1,418 ps     21 cycles, 14.9 ns  24 cycles, 17.0 ns
+1.6 GHz   1.3          625 ps   1,250 ps     21 cycles, 13.1 ns  24 cycles, 15.0 ns
+========  ===========  =======  ===========  ==================  ==================
 
 The port budgets outside the block keep their values in picoseconds, so at
 625 ps less time is left inside (section Timing margins). The settings
@@ -469,7 +486,8 @@ Core reset (``rst_n``)
    ``cam_tready``, ``rnd_tready`` and ``out_tvalid`` are low. The skid
    buffers, the pipeline valid bits, the output FIFO, the stripe state and
    the error flags and ``stripe_done`` are cleared, and the stripe in
-   progress is forgotten.
+   progress is forgotten. From release 1.5 both inputs are then between
+   stripes.
    The next stripe starts at the next pair of ``tuser`` beats, as any
    stripe does. The register file keeps its values, and AXI4-Lite accesses
    go on (STATUS reads 0 once these are cleared).
@@ -627,9 +645,9 @@ derives these figures from the synthesized cell report and writes
 
 The macro rows fit that core with room to spare. A line-buffer row with
 its channel is 16.72 + 4 + 8.36 = 29.08 um wide, so the north row needs
-104.0 um and the south row 91.6 um, against 126 um for the west 60% of the
-core. The 42 um macros leave a band of about 57 um between the rows, or
-about 55 um once their halos are kept free.
+104.0 um and the south row 91.6 um, against 131.2 um for the west 60% of
+the core. The 42 um macros leave a band of about 62 um between the rows,
+or about 60 um once their halos are kept free.
 
 Timing margins
 --------------
