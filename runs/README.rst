@@ -57,6 +57,7 @@ K3    K2, leaf groups ordered by arrival      ECO           +9.9     0        +4
 K4    K3, chain ends near the mean, hold 5    ECO           +10.4    0        +5.2    8         0     13,619
 K5    K4 without the order by arrival         ECO           +9.9     0        +5.1    0         0     13,774
 W1    ECO 2 on K5: 20 spares, 46 nets         ECO 2         +9.9     0        +3.5    n/a       0     13,774
+N1    1.5: stripe start repaired, as K5       ECO           +17.2    0        +5.1    0         0     13,756
 ====  ======================================  ============  =======  =======  ======  ========  ====  ===========
 
 At placement R2 gives WNS -26.3 ps and TNS -121 ps with ideal clocks, within 5% of the period (35 ps).
@@ -82,7 +83,9 @@ its layout, made by ``make spare`` (``spare.rst``). K1 to K4 ran on settings tha
 they were committed. Their area includes the 360.2 um2 of spare cells. W1 is the layout of release
 1.4.1, ECO 2 made by ``make eco2`` on the routed database of K5 with 20 of its spare cells
 (``eco2.rst``); its 46 changed nets are routed in a scratch session with every other net held, so it has
-no overflow figure, and its WNS and hold are those of ``make eco2-timing``.
+no overflow figure, and its WNS and hold are those of ``make eco2-timing``. N1 is the layout of release 1.5, a whole
+``make eco3`` on the synthesis of 1.5's RTL with the settings of K5, closed at its first run
+(``eco3.rst``).
 
 RTL freeze
 ==========
@@ -112,4 +115,5 @@ Records
 * ``g1600.rst``: release 1.3, the 1.6 GHz speed grade, with runs S1 to S4.
 * ``eco1.rst`` and ``eco1_cases.rst``: ECO 1 on the routed 1.0 database, and its cases.
 * ``eco2.rst``: ECO 2, the stripe-done flag made in the metal layers of K5, release 1.4.1 (run W1).
+* ``eco3.rst``: release 1.5, the stripe start repaired and laid out again (run N1).
 * ``signoff.rst``: the whole sign-off runs, first of R2 and then of the final layout.

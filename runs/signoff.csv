@@ -54,6 +54,25 @@ occlusion_blender_eco2,standard_cell_power_mw,49.3105
 occlusion_blender_eco2,synth_cells,78850
 occlusion_blender_eco2,timed_endpoints,63012
 occlusion_blender_eco2,wire_length_um,544197
+occlusion_blender_eco3,bench_busy_end_ns,919.928
+occlusion_blender_eco3,bench_busy_start_ns,270.483
+occlusion_blender_eco3,bench_idle_end_ns,2100.41
+occlusion_blender_eco3,bench_idle_start_ns,966.012
+occlusion_blender_eco3,bench_latency_cycles,21
+occlusion_blender_eco3,bench_pixels_per_lane_cycle,1
+occlusion_blender_eco3,cell_area_um2,13679.2
+occlusion_blender_eco3,core_area_um2,31886.5
+occlusion_blender_eco3,die_area_um2,33804
+occlusion_blender_eco3,excepted_endpoints,0
+occlusion_blender_eco3,exceptions,2
+occlusion_blender_eco3,hold_slack_ns,0.003503
+occlusion_blender_eco3,period_ns,0.709
+occlusion_blender_eco3,power_mw,120.323
+occlusion_blender_eco3,setup_slack_ns,0.018305
+occlusion_blender_eco3,standard_cell_power_mw,49.4723
+occlusion_blender_eco3,synth_cells,78597
+occlusion_blender_eco3,timed_endpoints,63028
+occlusion_blender_eco3,wire_length_um,530700
 occlusion_blender_g1600,bench_busy_end_ns,810.313
 occlusion_blender_g1600,bench_busy_start_ns,237.813
 occlusion_blender_g1600,bench_idle_end_ns,1850.94

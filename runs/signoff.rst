@@ -80,6 +80,30 @@ release make ran.
    SIGNOFF PASS occlusion_blender_lp: 31 passed; not applicable: lock, antenna, levels
    SIGNOFF PASS occlusion_blender_g1600: 31 passed; not applicable: lock, antenna, levels
 
+Release 1.5, run N1
+===================
+
+The whole run of ``signoff run signoff/occlusion_blender_eco3.toml --record`` on the layout of N1 (made
+by ``make eco3`` at commit af2ea12) ended in SIGNOFF PASS with 31 checks passed, antenna, levels and
+record not applicable, and wrote the 1.5 rows of ``signoff.csv``. It held the pins, pin order, outline,
+M8 and M9 equal to K5's final DEF (``frozen``), proved the final netlist equal to the synthesis of the
+patched RTL, ran the bench on that netlist from four starts (``gatesim``), met 49.5 mW with 49.47 mW of
+standard cells, and caught the seven planted faults: five in the own checks of the layout and two that
+take the repairs back out of the RTL, for which the bench's runs core_reset and csr_reset fail
+(*Release 1.5: the stripe start repaired*).
+
+::
+
+   PASS  frozen       5 of 5 items passed, 289 s
+   PASS  slack        36 of 36 items passed, 246 s
+   PASS  clocks       16 of 16 items passed, 656 s
+   PASS  power        4 of 4 items passed, 786 s
+   PASS  ir           2 of 2 items passed, 892 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 146 s
+   figures: ... setup_slack_ns=0.018305 hold_slack_ns=0.003503 ... standard_cell_power_mw=49.472
+   SIGNOFF PASS occlusion_blender_eco3: 31 passed; not applicable: antenna, levels, record
+
 Release 1.4.1, run W1
 =====================
 
