@@ -180,6 +180,11 @@ Static IR drop, VDD and VSS         0.72%, 0.94%     0.72%, 0.94%
 ==================================  ===============  ===============
 
 
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit d2c8811 rebuilt N1 bit for bit (DEF
+96dc1869) with the five other layouts and ended in SIGNOFF PASS for all six configurations, 1.5 with 31
+checks, its record within 2% of ``signoff.csv`` and its seven faults caught, and every own check of 1.5
+passed in the same make (*Whole sign-off runs*).
+
 Left open
 =========
 
@@ -188,6 +193,8 @@ Left open
 * The reset sub-runs of the bench run with both inputs always valid after their offsets, the output
   always ready, core resets of five cycles and a fixed gap of six edges between the two offers. Bubbles,
   backpressure and other reset lengths around a stripe start are not swept.
+* The one-lane bench runs workload, stall, bubbles, backpressure, random and far_depth. The runs
+  core_reset and csr_reset passed at one lane once, by hand, but are not in its list.
 * The mutant draw put no change into ``no_pair_left`` or ``one_pair_left``. Two changes made by hand in
   a scratch copy show what the bench sees there. With ``one_pair_left`` stuck at 0 the runs bubbles,
   gaps and core_reset fail. Without the term ``take && stripe_last`` in ``no_pair_left`` all 12 runs

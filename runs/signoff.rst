@@ -5,6 +5,30 @@ Whole sign-off runs
 Release runs of all six configurations
 ======================================
 
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit d2c8811, which adds release 1.5 and
+takes the metal-only ECO 2 out of the build, rebuilt F2, E1, L1, S4, K5 and N1 from synthesis with an
+empty build folder, each bit for bit (DEF checksums 41af14e2, 03c3c5b3, fc500959, 794bec17, 96550772 and
+96dc1869, the last equal to the working build of N1), and ended in SIGNOFF PASS with nothing open for
+all six configurations, each record check holding its figures to ``signoff.csv``. Every own check of the
+six layouts passed in the same make, 1.5's with ``make eco3-cases-check``, ``make eco3-bench-lanes1`` and
+``make eco3-checks``, and the make exited 0 after 3 hours 5 minutes, sharing the machine with a CI run
+for its first 26 minutes. The clone lay outside the project's own workspace, so the lock check was not
+applicable, and ``signoff lock`` in the working checkout passed (LOCK PASS, none of 56 locked files
+missing or changed). ``.ci/run`` on a clean clone of the same commit, with an empty home folder, passed
+in 26 minutes 1 second with F2, E1, K5 and N1 bit for bit.
+
+::
+
+   SIGNOFF PASS occlusion_blender: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS occlusion_blender_eco1: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_lp: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_g1600: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_spare: 31 passed; not applicable: lock, antenna, levels
+   SIGNOFF PASS occlusion_blender_eco3: 31 passed; not applicable: lock, antenna, levels
+
+Release runs with 1.4.1
+-----------------------
+
 ``make signoff SIGNOFF_ARGS=--release`` in the working checkout at commit b518311, which adds release
 1.4.1 and its sign-off record, rebuilt F2, E1, L1, S4, K5 and W1 from synthesis, each bit for bit (DEF
 checksums 41af14e2, 03c3c5b3, fc500959, 794bec17, 96550772 and 5fa3e2d2), and ended in SIGNOFF PASS
